@@ -25,9 +25,9 @@ for name in straps:
             straps[name].append([v / units for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax())])
 
 # BUMP ARRAY
-# One 50 um grid centred on the die, VDD and VSS on alternate sites. The straps come in pairs
-# 21.6 um apart, so each pad moves sideways onto the nearest strap of its net, and feeds the
-# straps of that net under it at points 4 um apart along their centre lines.
+# One 50 um grid centred on the die, VDD and VSS on alternate sites. Each pad moves sideways
+# onto the nearest strap of its net (at most half the strap pitch), and feeds every strap of
+# that net under it at points 4 um apart along their centre lines.
 columns = int((width - PAD) // PITCH) + 1
 rows = int((height - PAD) // PITCH) + 1
 x0 = (width - (columns - 1) * PITCH) / 2

@@ -137,6 +137,9 @@ estimate_parasitics -placement
 report_corners cts_tree
 report_clock_latency -clocks clk > $flow_dir/reports/cts_latency.txt
 
+# Slew and capacitance first, with a margin for the wires that routing adds: the routed
+# block of the first pass still had 120 pins over the slew limit at the slow corner.
+repair_design -slew_margin $::env(CTS_SLEW_MARGIN) -cap_margin $::env(CTS_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 

@@ -35,16 +35,21 @@ if {[llength [[block] getInsts]] != $cells} {
 estimate_parasitics -global_routing
 report_corners grt_routed
 
+# REPAIR AT GLOBAL ROUTE
+# Slew and capacitance are repaired on the global routes' parasitics, which are close to the
+# routed ones, and timing where it misses.
+global_route -start_incremental
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+estimate_parasitics -global_routing
 if {[corner_slack ss max] < 0 || [corner_slack ff min] < $::env(GRT_HOLD_MARGIN) || [corner_slack ss min] < $::env(GRT_HOLD_MARGIN)} {
-  global_route -start_incremental
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
-  detailed_placement
-  check_placement -verbose
-  connect_supplies
-  global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -allow_congestion
-  estimate_parasitics -global_routing
 }
+detailed_placement
+check_placement -verbose
+connect_supplies
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -allow_congestion
+estimate_parasitics -global_routing
 
 write_checkpoint 5_1_grt.odb
 

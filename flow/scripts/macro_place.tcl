@@ -121,12 +121,14 @@ if {$x - $south_west_right < $channel} {
 
 # East column: the group memories in mirrored pairs about one channel, flush
 # with the east edge and stacked above the eastern CDF pair, with a street
-# between them that joins the CDF channel to the group channel.
+# between them that joins the CDF channel to the group channel. Stacked pairs
+# stand a gap apart: a pin at the corner of the upper memory's pin edge is
+# otherwise reached only past the lower memory's M4 obstruction.
 set y [expr {$south_east_top + $::env(MACRO_STREET)}]
 foreach {west east} $grp_mems {
   place_memory $east [expr {$core_right - [width $east]}] $y R0
   place_memory $west [expr {$core_right - [width $east] - $channel - [width $west]}] $y MY
-  set y [expr {$y + [height $east]}]
+  set y [expr {$y + [height $east] + $::env(MACRO_STACK_GAP)}]
 }
 
 # OVERLAPS

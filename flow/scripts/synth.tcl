@@ -39,6 +39,15 @@ foreach path [tee -q -s result.string select -list t:\$*dff*] {
   rtlil::set_attr -string $module_name $cell scan_path $name
 }
 
+# KEEP REGISTERS APART
+# Registers of the RTL that hold equal values are not merged, and each keeps a
+# flop and a name of its own. In the first routed pass synthesis merged such
+# registers (ft_slot_pipe and nr_slot_pipe in ctx_fetch both sample ld_slot), and
+# the sign-off comparison with the RTL left 3,284 registers unpaired or unequal;
+# with them kept apart it proved every register. The mark is lifted after logic
+# mapping, so that flops that feed nothing are still removed.
+setattr -set keep 1 t:\$*dff* t:\$*dlatch*
+
 # GENERIC SYNTHESIS
 set synth_args $::env(SYNTH_ARGS)
 if {$::env(SYNTH_EXTRA_MAP) ne ""} {
@@ -87,6 +96,7 @@ foreach lib $::env(ABC_LIB) {
 abc -D $::env(SYNTH_CLOCK_PS) {*}$liberty_args {*}$dont_use -constr $constr
 
 # NETLIST CLEANUP
+setattr -unset keep t:*DFF* t:*DHL* t:*DLL*
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(SYNTH_TIEHI) -locell {*}$::env(SYNTH_TIELO)
