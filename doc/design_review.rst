@@ -29,17 +29,17 @@ First review
      - medium
      - At five lanes the bound is 3360 cycles and decode takes 3277. Barriers and tile changes cost 104, giving 3381.
      - Passes run back to back, the fixed cost of a tile is at most 64 cycles, and ``bs_front`` reads the next segment's states ahead.
-     - ``tile_cycles`` of test=workload at the chosen ``LANES``; the unit benches at four and five lanes
+     - ``tile_cycles`` of test=workload at the chosen ``LANES`` (see *Open points*)
    * - R3
      - medium
      - At five lanes the two words of a position pair can complete in one cycle and both need the group memory's single write port, while both lanes read a word.
      - ``lat_store`` holds one word back, and ``bs_front`` serves up to two words a cycle.
-     - RTL assertion in ``lat_store`` (no group write dropped or reordered) in every run; test=starved makes two words finish in one cycle
+     - RTL assertion in ``lat_store`` (no group write dropped or reordered) in every bench run (see *Open points*)
    * - R4
      - high
      - Segment t ends with padding, segment t+1's states arrive and ``bs_tvalid`` pauses. A FIFO count of 4 lets tile t+1 issue on padding and states, and its symbol 0 later finds no word.
      - Credit counts only the issuing segment's renormalization words against that segment's symbols in flight.
-     - test=credit against the model; a planted credit fault fails it (see *Open points*)
+     - test=credit against the model; two planted credit faults fail it (see *Open points*)
    * - R5
      - medium
      - ``rst_n`` falls with a beat on ``bs_*``. The synchronized reset reaches the skid buffer three edges later, and two beats are taken and lost.
@@ -89,57 +89,16 @@ Second review
      - A tile issues only when its feature buffer is complete, and the buffer returns to ``ft_load`` after the tile's last feature read.
      - test=stalls (two long feature-stream pauses after beat 100), checked against the model; a planted fault that skips the wait fails it
 
-Open points*)
-   * - R5
-     - medium
-     - ``rst_n`` falls with a beat on ``bs_*``. The synchronized reset reaches the skid buffer three edges later, and two beats are taken and lost.
-     - Handshake outputs are forced low from the synchronizer (see S1 below), and the plan gives the window in edges.
-     - test=resets, with a port-level assertion that no handshake completes inside the window
-   * - R6
-     - medium
-     - ``tdo`` changes on the falling edge of TCK. Half a period of output delay against the next rising edge leaves no time at all.
-     - The half-period budget counts from the falling edge, with ``-clock_fall`` and a written reason.
-     - setup and hold on ``tdo`` in every mode and corner of the sign-off run
-   * - R7
-     - medium
-     - Two rows of feature memories in one orientation put one row's pins against the other row's back, with no channel for 534 nets.
-     - Feature memories in mirrored pairs about shared channels, and the group memories in mirrored pairs.
-     - the floorplan check in CI (pin edges face channels) and a global route with no overflow
-   * - R8
-     - medium
-     - A 50 um array for each rail doubles the supply points and halves the current per bump.
-     - One array, VDD and VSS on alternate sites, in the sign-off configuration's sources.
-     - the sign-off ``ir`` check at 2.4% with those sources
-
-Second review
--------------
-
-==== ======== ======================================== ======================================== ====================================
-row  severity failing case                             fix                                      covered by
-==== ======== ======================================== ======================================== ====================================
-S1   high     Gating handshake outputs with the raw    Ready, valid and ack are gated by the    test=resets (port window), and the
-              asynchronous reset puts an untimed path  second and third synchronizer flops of   sign-off ``constrained`` and
-              on every output. A reset 50 ps before an their own domain, so outputs change only ``crossings`` checks
-              edge changes them inside the neighbor's  from their own clock.
-              setup window, and ``reg_rst_n`` to
-              ``reg_ack`` cannot close in any case.
-S2   high     The feature rows fit in 171 um only with Memories are placed unrotated or         the floorplan check in CI
-              the memories turned by 90 degrees, which mirrored only. The five 256x128          (orientation, pin-edge channels)
-              a single-gate-direction FinFET process   memories stand side by side in one
-              cannot build.                            northern row.
-S3   high     The issue rule did not wait for the      A tile issues only when its feature      test=stalls (long feature-stream
-              feature buffer. A feature stream that    buffer is complete, and the buffer       pauses), checked against the model
-              stops after word 100 lets tile t+1 read  returns to ``ft_load`` after the tile's
-              tile t-1's features from word 101 on.    last feature read.
-==== ======== ======================================== ======================================== ====================================
-
 Open points
 -----------
 
 * R4: a planted credit fault that stops subtracting the symbols in flight fails
   ``test=credit`` and ``test=starved``. A second planted fault, in which the credit
-  also counts the words of the other open segment, passes every run, so the bench
-  does not yet show that credit is kept per segment in every case.
+  also counts the words of the other open segment, fails only ``test=credit``, in
+  its credit case. There the segment ahead ends on three padding words, and the
+  bitstream pauses behind the next segment's first line while that tile's first
+  symbols need more words than the line holds. The faulty credit lets the tile issue
+  on the padding, and a lane reads a missing word.
 * R1: in this symbol order the written bits never hold issue back (the nearest
   dependence is 640 symbols back), so a mutant that sets a written bit early
   survives every run. The assertion that no context read returns an unwritten word

@@ -423,7 +423,9 @@ memories by script, found by master and instance name, along the data flow:
   its memory's pins.
 * The four group memories stand in two mirrored pairs on the east side, with a 30
   um channel between the columns, next to the latent port and close to
-  ``ctx_fetch`` and the lanes.
+  ``ctx_fetch`` and the lanes. The pairs stand 2.16 um apart, because the pin at
+  the foot of a memory's pin edge can't be reached past the M4 obstruction of a
+  memory that abuts it below.
 
 A channel between two 256x128 memories carries 534 nets, which leave the pins on
 M4 and turn along the channel on the vertical layers. M5 and M7 give 36 tracks a
@@ -458,7 +460,10 @@ Power grid and IR drop
 The block is fed from one bump array on a 50 um pitch with VDD and VSS on
 alternate sites, so the nearest bump of the same rail is 70.7 um away. The grid
 runs M1 and M2 rails, M5 and M6 straps, and an M7, M8 and M9 mesh, with a grid over
-each memory's M4 supply pins. The specification's 3% of drop holds at 1.25 times
+each memory's M4 supply pins. M8 and M9 carry power only, so their straps are 1.6
+um wide every 5.4 um for each rail. Straps every 21.6 um dropped 3.9%, most of it
+on those two layers between a bump and the group memories on the east edge. Each
+bump feeds every strap of its rail under a 16 um pad. The specification's 3% of drop holds at 1.25 times
 the power of sustained decode. Static drop is linear in the current, so the
 sign-off check holds the workload's own power to 2.4%. The memories add 3 mW each
 for a 256x128 or 64x256 and 1.5 mW for a 128x64, 25.5 mW at three lanes.
@@ -503,7 +508,10 @@ run                    what it shows
 ``test=malformed``     truncated, long and bad-state segments and their counters
 ``test=skewed``        peaked and flat CDF rows
 ``test=credit``        a bitstream pause right after the next segment's states, while
-                       the last pass drains
+                       the last pass drains, then pauses at the same points in the
+                       credit case, where each segment ahead ends on three padding
+                       words and the next tile reads a word at its first symbol in
+                       every lane
 ``test=tap``           IR capture, IDCODE, BYPASS
 ``test=mbist``         every memory passes March C-
 ``test=mbist_fault``   a stuck bit in each memory in turn is reported by its own bit

@@ -21,6 +21,9 @@ CASES = {
     "n3_reset": (3, 2, "random", 3004),
     "n4_reset": (4, 2, "random", 4004),
     "n5_reset": (5, 2, "random", 5004),
+    "n3_credit": (3, 4, "credit", 3005),
+    "n4_credit": (4, 4, "credit", 4005),
+    "n5_credit": (5, 4, "credit", 5005),
 }
 
 
@@ -164,6 +167,18 @@ def malform(tile, segment, lanes, rng, decode):
     return segment
 
 
+# CREDIT SEGMENTS
+
+def credit_shaped(tile, tiles, lanes, segment, result):
+    """Every segment but the last ends on three padding words, and every segment but the
+    first reads a word at the first symbol of each lane."""
+    if tile + 1 < tiles and len(segment) - result.words_read != 3:
+        return False
+    if tile > 0 and not all(record.word_used for record in result.trace[:lanes]):
+        return False
+    return True
+
+
 # CASE FILES
 
 def write_hex(path, seed, width, values):
@@ -192,7 +207,8 @@ def generate_case(name):
         def decode(words):
             return model.decode_tile(words, lanes, weights, cdf, features, hyperprior)
 
-        symbols, targets = model.draw_tile(weights, cdf, features, hyperprior, rng)
+        rare_head = lanes if kind == "credit" and tile > 0 else 0
+        symbols, targets = model.draw_tile(weights, cdf, features, hyperprior, rng, rare_head)
         segment = model.rans_encode(symbols, cdf, lanes)
         clean = decode(segment)
 
@@ -200,6 +216,13 @@ def generate_case(name):
         # beat leaves exactly four words unread, the smallest long segment.
         while kind == "malformed" and tile == 7 and clean.words_read != len(segment):
             symbols, targets = model.draw_tile(weights, cdf, features, hyperprior, rng)
+            segment = model.rans_encode(symbols, cdf, lanes)
+            clean = decode(segment)
+
+        # Redraw credit tiles until the padding of one segment is still in the FIFO when the
+        # next one needs more words than its first line holds.
+        while kind == "credit" and not credit_shaped(tile, tiles, lanes, segment, clean):
+            symbols, targets = model.draw_tile(weights, cdf, features, hyperprior, rng, rare_head)
             segment = model.rans_encode(symbols, cdf, lanes)
             clean = decode(segment)
 

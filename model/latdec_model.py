@@ -180,15 +180,26 @@ def decode_tile(segment, lanes, weights, cdf, features, hyperprior):
 
 # ENCODER
 
-def draw_tile(weights, cdf, features, hyperprior, rng):
-    """Choose each symbol from its own context's CDF row, in decode order."""
+def rarest_symbol(cdf_row):
+    return min(range(16), key=lambda symbol: symbol_range(cdf_row, symbol)[1])
+
+
+def draw_tile(weights, cdf, features, hyperprior, rng, rare_head=0):
+    """Choose each symbol from its own context's CDF row, in decode order.
+
+    The first rare_head symbols take the least frequent symbol of their row instead,
+    so that the decoder usually reads a word right after each of them.
+    """
     latents = [[0] * 64 for raster in range(64)]
     symbols = []
     for symbol_index in range(SYMBOLS_PER_TILE):
         site = SITES[symbol_index]
         inputs = symbol_inputs(symbol_index, features, hyperprior, latents)
         q, mu = estimate(weight_row_of(weights, symbol_index), inputs)
-        symbol = symbol_of_slot(cdf[q], rng.randrange(65536))
+        if symbol_index < rare_head:
+            symbol = rarest_symbol(cdf[q])
+        else:
+            symbol = symbol_of_slot(cdf[q], rng.randrange(65536))
         latents[site.raster][site.channel] = clamp(mu + symbol - 8, -128, 127)
         symbols.append((q, symbol))
     return symbols, latents

@@ -193,6 +193,20 @@ class CaseTest(unittest.TestCase):
         self.assertIn(model.FLAG_STATE, flags)
         self.assertTrue(any(flag & model.FLAG_TRUNCATED for flag in flags))
 
+    def test_credit_segments_shaped(self):
+        for lanes in (3, 4, 5):
+            directory = os.path.join(gen_cases.CASES_ROOT, "n%d_credit" % lanes)
+            segments = model.split_segments(model.read_hex(os.path.join(directory, "bs.hex")))
+            trace = model.read_hex(os.path.join(directory, "trace.hex"))
+            for tile, segment in enumerate(segments):
+                with self.subTest(lanes=lanes, tile=tile):
+                    records = trace[model.SYMBOLS_PER_TILE * tile:model.SYMBOLS_PER_TILE * (tile + 1)]
+                    used = [(value >> 64) & 1 for value in records]
+                    if tile + 1 < len(segments):
+                        self.assertEqual(len(segment) - 2 * lanes - sum(used), 3)
+                    if tile > 0:
+                        self.assertEqual(used[:lanes], [1] * lanes)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -274,7 +274,9 @@ module latdec_tb;
   int bs_pause_left = 0;
   int bs_pause_at [0:3] = '{-1, -1, -1, -1};
   int bs_pause_length [0:3] = '{0, 0, 0, 0};
-  int bs_pause_word [0:3] = '{-1, -1, -1, -1};
+  int bs_pause_word [0:3] = '{-1, -1, -1, -1};       // output word count when the pause began
+  int bs_pause_last_word [0:3] = '{-1, -1, -1, -1};  // and when it ended
+  int bs_pause_slot = 0;
 
   always @(posedge clk) begin
     bit fresh;
@@ -288,10 +290,13 @@ module latdec_tb;
       if (bs_pause_left > 0) begin
         bs_pause_left--;
         paused = 1'b1;
+        if (bs_pause_left == 0)
+          bs_pause_last_word[bs_pause_slot] = out_index;
       end else
         for (int slot = 0; slot < 4; slot++)
           if (bs_pause_at[slot] >= 0 && bs_index == bs_pause_at[slot]) begin
             bs_pause_at[slot] = -1;
+            bs_pause_slot = slot;
             bs_pause_word[slot] = out_index;
             bs_pause_left = bs_pause_length[slot] - 1;
             paused = 1'b1;
@@ -382,10 +387,13 @@ module latdec_tb;
   int unsigned lat_random = 32'h0000_4004;
   longint tile_first_word [0:MAX_VIRTUAL_TILES-1];
   int word_errors = 0;
+  int tile_word_errors [0:MAX_VIRTUAL_TILES-1];
 
   initial
-    for (int tile = 0; tile < MAX_VIRTUAL_TILES; tile++)
+    for (int tile = 0; tile < MAX_VIRTUAL_TILES; tile++) begin
       tile_first_word[tile] = 0;
+      tile_word_errors[tile] = 0;
+    end
 
   // A word taken at an edge that samples rst_n low is discarded by the reset, and
   // before the first reset it may come from random flop contents.
@@ -400,6 +408,8 @@ module latdec_tb;
         wanted_last = out_index % WORDS_PER_TILE == WORDS_PER_TILE - 1;
         if (lat_data !== wanted || lat_last !== wanted_last) begin
           word_errors++;
+          if (out_index / WORDS_PER_TILE < MAX_VIRTUAL_TILES)
+            tile_word_errors[out_index / WORDS_PER_TILE]++;
           fail($sformatf("tile %0d word %0d: lat_data 0x%016h lat_last %0b, expected 0x%016h lat_last %0b",
                          out_index / WORDS_PER_TILE, out_index % WORDS_PER_TILE, lat_data, lat_last, wanted, wanted_last));
         end
@@ -1454,6 +1464,44 @@ module latdec_tb;
   endtask
 
   // TEST: CREDIT
+  // In the credit case every segment but the last ends on three padding words, and every
+  // tile after the first reads a word at its first symbol in each lane. The bitstream
+  // pauses behind each segment's first line until the tile ahead has left, so that the
+  // padding of the segment ahead sits in the FIFO while the next tile lacks words.
+  task automatic credit_segments();
+    int state_beats;
+    bring_up("credit");
+    load_tables();
+    reg_write(ADDR_CTRL, 32'h1);
+    state_beats = (2 * lanes + 3) / 4;
+    for (int slot = 0; slot < case_tiles - 1; slot++) begin
+      bs_pause_at[slot] = tile_segment_start(slot + 1) + state_beats;
+      bs_pause_length[slot] = 2000;
+    end
+    for (int tile = 0; tile < case_tiles; tile++)
+      tile_word_errors[tile] = 0;
+    decode_tiles(0, case_tiles, "credit segments");
+
+    // Each pause must cover the end of the tile ahead.
+    for (int slot = 0; slot < case_tiles - 1; slot++)
+      if (bs_pause_at[slot] >= 0 || bs_pause_last_word[slot] < 0)
+        fail($sformatf("bitstream pause before tile %0d never completed", slot + 1));
+      else begin
+        note($sformatf("pause before tile %0d from output word %0d to %0d", slot + 1, bs_pause_word[slot],
+                       bs_pause_last_word[slot]));
+        if (bs_pause_word[slot] > slot * WORDS_PER_TILE + 3 * WORDS_PER_TILE / 4)
+          fail($sformatf("pause before tile %0d began after the last group of tile %0d had started to leave", slot + 1, slot));
+        if (bs_pause_last_word[slot] < (slot + 1) * WORDS_PER_TILE)
+          fail($sformatf("pause before tile %0d ended before tile %0d had left", slot + 1, slot));
+      end
+    wait_idle("credit segments");
+    check_counters(case_tiles, 0, 0, 0);
+    for (int tile = 1; tile < case_tiles; tile++)
+      if (tile_word_errors[tile] != 0)
+        $error("tile %0d: %0d latent words wrong after its segment paused behind the first line, as when credit counts the padding of the segment ahead",
+               tile, tile_word_errors[tile]);
+  endtask
+
   task automatic test_credit();
     int tiles;
     int state_beats;
@@ -1481,6 +1529,8 @@ module latdec_tb;
       end
     wait_idle("credit");
     check_counters(tiles, 0, 0, 0);
+
+    credit_segments();
   endtask
 
   // TEST: TAP
