@@ -1,6 +1,8 @@
 # BACK END
 KLAYOUT ?= klayout
-FINAL_STAGE ?= fill
+# The ECO stage repairs slew, capacitance and timing on the extracted routed block and
+# routes it again; FINAL_STAGE=fill takes the filled block as it is.
+FINAL_STAGE ?= eco
 
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

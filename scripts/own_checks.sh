@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 flow_dir=${FLOW_DIR:-build/flow}
 final_odb=${FINAL_ODB:-$flow_dir/final.odb}
-chains=${SCAN_CHAINS:-$flow_dir/scan_chains.txt}
+chains=${SCAN_CHAIN_FILE:-$flow_dir/scan_chains.txt}
 log_dir=$flow_dir/logs
 mkdir -p "$log_dir"
 

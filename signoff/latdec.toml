@@ -38,10 +38,12 @@ model = ["tb/latdec_tb_pkg.sv", "tb/models/fakeram7_128x64.sv"]
 
 # SCAN OUTPUTS
 # A chain's last flop may be clocked by reg_clk while scan_out is timed against clk. The port
-# carries data only in shift, where the tester runs both clocks from one 100 MHz source.
+# carries data only in shift, where the tester runs both clocks from one 100 MHz source. Chains
+# are stitched in placement order, so which registers end them follows the layout, and the
+# entry takes every register into a scan output.
 [[crossing]]
 scheme = "other"
-from = ["reg_rdata*", "table_wt_wdata*", "table_cdf_wdata*"]
+from = ["*"]
 to = ["scan_out*"]
 reason = "scan_out is read only in shift mode, where clk and reg_clk come from one tester clock"
 

@@ -28,6 +28,7 @@ proc cell_state {} {
 remove_fillers
 set before [cell_state]
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -47,30 +48,25 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net on a new, resized or moved cell loses its wires and is routed again.
-set touched [dict create]
+set touched 0
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr touched
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO cells: [expr {[llength [[block] getInsts]] - [dict size $before]}] added, nets rerouted: [dict size $touched]"
+puts "ECO cells: [expr {[llength [[block] getInsts]] - [dict size $before]}] added, $touched new, resized or moved"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # ROUTING
+# Every signal net loses its wires and keeps its guides. With only the touched nets
+# unrouted, the router's search on the routed block grew to 936,150 markers and did not
+# converge; from the guides it routes the whole block as the route stage does.
+foreach net [[block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc.rpt -verbose 1
 
 # FILL
