@@ -528,6 +528,10 @@ the floorplan and scan targets, ``scripts/check_vt.tcl`` counts the threshold
 flavours, and ``scripts/check_clock.tcl`` measures the insertion delay at every
 corner. ``scripts/own_checks.sh`` runs them together.
 
+The flow's last stage is an ECO on the extracted, routed block. It repairs slew,
+capacitance, fanout and hold there, and then routes every signal net again from
+the global routes' guides before it writes ``final.odb``.
+
 RTL freeze
 ----------
 

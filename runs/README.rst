@@ -3,10 +3,11 @@ Runs
 
 One row a run that decided something. Timing is setup at SS (0.63 V, 100 C) in
 ``func`` with ideal clocks until a clock tree exists, from the flow's own report
-(``place_summary.txt``). For r06 the figures are the sign-off run's: worst setup
-and hold slack over every mode and corner, and the router's DRC count. Hold, overflow and DRC are given once the stage that
-measures them has run. Area is standard-cell area without taps. The record column
-names the run record (*r01: lanes from the first synthesis* and so on).
+(``place_summary.txt``). From r06 on the figures are the sign-off run's: worst
+setup and hold slack over every mode and corner, and the router's DRC count. Hold,
+overflow and DRC are given once the stage that measures them has run. Area is
+standard-cell area without taps. The record column names the run record (*r01:
+lanes from the first synthesis* and so on).
 
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
 run  commit  LANES stage reached    WNS ns TNS ns hold ns overflow DRC area um2 cells  record
@@ -18,4 +19,5 @@ r03  d967861 3     placement        -0.075 -0.638 n/a     not run  n/a 8182     
 r04  d61826e 3     placement        -0.023 -0.035 n/a     not run  n/a n/a      57,902 r02
 r05  d6ba4e5 3     placement        -0.032 -0.121 n/a     not run  n/a 8196     58,237 r02
 r06  269c4b6 3     routed, sign-off +0.002 0.000  +0.003  0        2   8736     63,664 r03
+r07  f433e26 3     routed, sign-off +0.010 0.000  -0.004  0        0   8845     64,880 r04
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
