@@ -20,4 +20,5 @@ r04  d61826e 3     placement        -0.023 -0.035 n/a     not run  n/a n/a      
 r05  d6ba4e5 3     placement        -0.032 -0.121 n/a     not run  n/a 8196     58,237 r02
 r06  269c4b6 3     routed, sign-off +0.002 0.000  +0.003  0        2   8736     63,664 r03
 r07  f433e26 3     routed, sign-off +0.010 0.000  -0.004  0        0   8845     64,880 r04
+r08  5e8c6ae 3     ECO, sign-off    +0.005 0.000  +0.007  0        0   8870     65,198 r05
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
