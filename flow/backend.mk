@@ -31,7 +31,7 @@ KEY_eco = $(call stage_key,$(SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS) $(FILL_OUT),$(C
 KEY_gds = $(call stage_key,$(SCRIPTS)/gds.py $(FINAL_DEF) $(FINAL_ODB),$(call settings,KLAYOUT_TECH GDS_% SC_LEF MACRO_LEF TECH_LEF))
 KEY_views = $(call stage_key,$(SCRIPTS)/views.tcl $(BACKEND_SCRIPTS) $(FINAL_ODB) $(FUNC_SDC) $(SDC_FILES),$(CORNER_SETTINGS) $(call settings,VIEWS_% RCX_RULES))
 
-.PHONY: cts grt route fill final gds eco views check-clock picture power-sources backend
+.PHONY: cts grt route fill final gds eco views check-clock handoff picture power-sources backend
 
 cts: place
 	$(call run_stage,cts,$(CTS_OUT),$(call run_openroad,cts))
@@ -82,6 +82,12 @@ check-clock:
 	  grep -E '^(clock|PASS|FAIL)' $(LOG_DIR)/check_clock_$${corner}_$$mode.log || \
 	    { echo "FAIL $$mode $$corner: no result, see $(LOG_DIR)/check_clock_$${corner}_$$mode.log"; status=1; }; \
 	done; done; exit $$status
+
+# HAND-OFF COPY
+# The views that the repository keeps; GDS and SPEF stay in the build folder.
+handoff: views
+	cp $(addprefix $(VIEWS_DIR)/,latdec.lef latdec_ss.lib latdec_tt.lib latdec_ff.lib latdec.sdc) views/
+	gzip -9 -n -c $(VIEWS_DIR)/latdec.v > views/latdec.v.gz
 
 # LAYOUT PICTURE
 # The README's picture of the final layout.
