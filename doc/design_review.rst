@@ -103,6 +103,22 @@ Open points
   dependence is 640 symbols back), so a mutant that sets a written bit early
   survives every run. The assertion that no context read returns an unwritten word
   holds in every run, and the pass-start assertion covers the 12 cycles.
+* Four mutants of the sign-off draw survive every run. 16 and 30 were tried on the
+  bench with the mutation applied by hand, with extra stimulus. 16 inverts the
+  clock gate enable of CDF staging word 7. A row is committed only by a write to word 7, which sets the held
+  data to that word, so the staged word is right from the edge that raises the
+  request, whatever the order of the other writes. 30 inverts the second-stage
+  valid of lane 2's estimator, so ``mu`` loads on every edge but that one. ``mu``
+  is read only at the end of S2, and it would differ only if the lane's next symbol
+  changed the sum at the end of C2, while the issue rule keeps a lane's symbols at
+  least four cycles apart. 18 holds a feature memory's chip enable at 1, which
+  costs power only, by reasoning. 97 sets a written bit early (R1 above). For none
+  of the four is a port stimulus known that the plan allows and that tells it apart.
+* A reset of the register port that meets a commit of CDF word 7 in flight should
+  drop the access without ``reg_ack``. With the core clock slowed to 2.5 ns the
+  memory write then lands after the staging words are cleared and writes an all-zero
+  row. At the specified 1.176 ns the write lands first in every case tried, and no
+  bench run checks the slower clock.
 * R2 and R3 are shown at three lanes only. The sign-off bench cannot change
   ``LANES``, so the four- and five-lane figures come from the unit benches
   (``tb/unit/run_sched.sh`` gives 4096 and 3280 cycles a tile, and
