@@ -98,3 +98,7 @@ load_ff = 5.0
 figure = "tile_cycles_at_4_lanes"
 value = "bench_tile_cycles * bench_lanes / 4"
 max = 4200
+
+[[goal]]
+figure = "die_area_um2"
+max = 41842
