@@ -159,8 +159,9 @@ table read while decoding         returns 0, counted in ``ERR_TABLE``
 ``CTRL.ENABLE`` cleared mid-tile  the tile finishes, no new tile starts
 register access while ``rst_n``   staging accesses complete; all others wait
 is low                            and complete after the core leaves reset
-register access while             no ``reg_ack``; the access is lost
-``reg_rst_n`` is low
+register access while             no ``reg_ack``; the access is lost, except that a
+``reg_rst_n`` is low              row write the core has already taken completes
+                                  with the staged words
 MBIST_RUN while decoding          BIST takes the memories at once and issue stops.
                                   The tile in progress is lost and its output is
                                   undefined until ``rst_n``; reload the tables.

@@ -358,15 +358,19 @@ In test mode the reset ports drive the resets directly, bypassing the chains.
      - 8 ``clk`` cycles
      - clears the decoder: tile, pass and symbol state, FIFOs, written bits, error counters and the tile counter. Tables in the memories are kept. After it, each input stream must start at a tile boundary, and tile 0 uses feature buffer 0. A register access that needs the core waits until the core is out of reset.
    * - ``reg_rst_n``
-     - 8 ``reg_clk`` cycles
-     - clears ``CTRL`` (decoding is disabled after the current tile) and the table staging registers. An access in flight is dropped without ``reg_ack``.
+     - 8 ``reg_clk`` cycles and 6 ``clk`` cycles, whichever is longer
+     - clears ``CTRL`` (decoding is disabled after the current tile) and, as it ends, the table staging registers. An access in flight is dropped without ``reg_ack``. A table row write that the core has already taken completes with the staged words, so the row holds either its old content or exactly the staged row.
    * - ``trst_n``
      - asynchronous, one ``tck`` period
      - resets the TAP to Test-Logic-Reset with IDCODE selected. A running BIST completes, and its status is kept.
 
 The register crossing is a four-phase handshake of a request level and an
 acknowledge level, each through a ``sync_2ff``. Its payload is held stable while the
-request is high. Either side's reset clears only its own level, and the handshake
+request is high. A register-port reset drops the request at once, but the core can
+still act on it for up to four ``clk`` edges, until its synchronizer has seen the
+drop and a row write it took has reached the memory. The staging words are therefore
+cleared only in the cycle after the reset ends, and the reset's minimum length in
+``clk`` cycles keeps the payload stable over those edges at any core period. Either side's reset clears only its own level, and the handshake
 recovers by itself: a request that the core side was handling when it reset is
 carried out again afterwards, which is harmless because every core access is
 idempotent.

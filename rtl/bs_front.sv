@@ -56,7 +56,9 @@ module bs_front #(
       main_data <= skid_valid ? skid_data : s_tdata;
       main_last <= skid_valid ? skid_last : s_tlast;
     end
-    if (in_fire) begin
+    // The skid words load whenever the skid is empty, valid or not, so that s_tvalid
+    // drives only the two valid flops and not the enable of 65 data flops.
+    if (s_tready) begin
       skid_data <= s_tdata;
       skid_last <= s_tlast;
     end

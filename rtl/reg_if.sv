@@ -158,17 +158,27 @@ module reg_if #(
   );
 
   // Staging words
-  // Each staging word has its own clock gate. The gate opens during reset so that the
-  // synchronous clear reaches the words.
+  // Each staging word has its own clock gate. A register-port reset clears the words in the
+  // cycle after it ends, not while it is asserted, because the core may still be writing a
+  // row that it took from the request just before the reset dropped it. The minimum reset
+  // length in both clocks covers the core's synchronizer and write.
   logic [3:0][31:0] wt_stage;
   logic [7:0][31:0] cdf_stage;
+  logic             reset_seen;   // reset asserted in the previous cycle
+  logic             stage_clear;
+
+  always_ff @(posedge reg_clk) begin
+    reset_seen <= !reg_rst_n;
+  end
+
+  assign stage_clear = reg_rst_n && reset_seen;
 
   for (genvar w = 0; w < 4; w++) begin : g_wt_stage
     logic stage_clk;
 
     clock_gate u_gate (
       .clk     (reg_clk),
-      .enable  (!reg_rst_n || (reg_state == R_TAKE && staging_write && in_wt && held_addr[1:0] == 2'(w))),
+      .enable  (stage_clear || (reg_state == R_TAKE && staging_write && in_wt && held_addr[1:0] == 2'(w))),
       .scan_en (scan_en),
       .gclk    (stage_clk)
     );
@@ -176,7 +186,7 @@ module reg_if #(
     logic [31:0] word;
 
     always_ff @(posedge stage_clk) begin
-      if (!reg_rst_n) begin
+      if (stage_clear) begin
         word <= '0;
       end else begin
         word <= held_wdata;
@@ -191,7 +201,7 @@ module reg_if #(
 
     clock_gate u_gate (
       .clk     (reg_clk),
-      .enable  (!reg_rst_n || (reg_state == R_TAKE && staging_write && in_cdf && held_addr[2:0] == 3'(w))),
+      .enable  (stage_clear || (reg_state == R_TAKE && staging_write && in_cdf && held_addr[2:0] == 3'(w))),
       .scan_en (scan_en),
       .gclk    (stage_clk)
     );
@@ -199,7 +209,7 @@ module reg_if #(
     logic [31:0] word;
 
     always_ff @(posedge stage_clk) begin
-      if (!reg_rst_n) begin
+      if (stage_clear) begin
         word <= '0;
       end else begin
         word <= held_wdata;
