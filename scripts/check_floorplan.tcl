@@ -68,6 +68,20 @@ set die [box_microns [[block] getDieArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
+# OUTLINE
+set margin $::env(FLOORPLAN_MARGIN)
+set want_core [list $margin $margin [expr {$margin + $::env(FLOORPLAN_CORE_WIDTH)}] [expr {$margin + $::env(FLOORPLAN_CORE_HEIGHT)}]]
+set want_die [list 0 0 [expr {$::env(FLOORPLAN_CORE_WIDTH) + 2 * $margin}] [expr {$::env(FLOORPLAN_CORE_HEIGHT) + 2 * $margin}]]
+set outline_ok 1
+foreach have [concat $core $die] want [concat $want_core $want_die] {
+  if {abs($have - $want) > 0.0005} {
+    set outline_ok 0
+  }
+}
+verdict outline $outline_ok [format "die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um" \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}] \
+  [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+
 # UTILIZATION AT THE FLOORPLAN
 # Cells as synthesized plus macros, over the core.
 set fh [open $flow_dir/reports/synth_stat_cells.txt]

@@ -29,12 +29,6 @@ remove_fillers
 set before [cell_state]
 global_route -start_incremental
 
-# The fanout limit is the flow's own, for repair here only. A 105-pin select net in
-# bs_front read 0.331 ns of slew at its far pins on the extracted block, while
-# repair_design, from the driver's side, found nothing to mend on it. The limit
-# splits only the two nets above 100 loads: at 32 it rebuffered 426 nets, and setup
-# at SS came out 81 ps short after routing.
-set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

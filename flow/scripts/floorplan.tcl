@@ -22,15 +22,21 @@ foreach inst [macros] {
   set master [$inst getMaster]
   set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
-set core_width [expr {sqrt($core_area * $::env(FLOORPLAN_ASPECT))}]
-set core_height [expr {$core_width / $::env(FLOORPLAN_ASPECT)}]
 
-# The core height is a whole number of 2.16 um steps, common to the rows
-# (0.27) and the M4 tracks (0.048), so that memories flush with the north
-# and south edges keep their pins on track.
-set core_width [expr {ceil($core_width / $::env(FLOORPLAN_WIDTH_GRID)) * $::env(FLOORPLAN_WIDTH_GRID)}]
-set core_height [expr {ceil($core_height / $::env(FLOORPLAN_HEIGHT_GRID)) * $::env(FLOORPLAN_HEIGHT_GRID)}]
+# The outline is fixed since the RTL freeze, so a new synthesis changes the utilization and
+# not the die. Width and height are whole steps of 0.054 and 2.16 um, the latter common to
+# the rows (0.27) and the M4 tracks (0.048), so that memories flush with the north and
+# south edges keep their pins on track.
+set core_width $::env(FLOORPLAN_CORE_WIDTH)
+set core_height $::env(FLOORPLAN_CORE_HEIGHT)
+foreach {size grid} [list $core_width $::env(FLOORPLAN_WIDTH_GRID) $core_height $::env(FLOORPLAN_HEIGHT_GRID)] {
+  set steps [expr {$size / $grid}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "core size $size um is not a whole number of $grid um steps"
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
 set margin $::env(FLOORPLAN_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -58,9 +64,9 @@ puts $fh [format "core_width_um %.3f" $core_width]
 puts $fh [format "core_height_um %.3f" $core_height]
 puts $fh [format "die_width_um %.3f" $die_width]
 puts $fh [format "die_height_um %.3f" $die_height]
-puts $fh [format "utilization %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $fh [format "utilization %.4f" $utilization]
 close $fh
-puts [format "Core %.2f x %.2f um, cells %.1f um2, macros %.1f um2" \
-  $core_width $core_height $cell_area $macro_area]
+puts [format "Core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $core_width $core_height $cell_area $macro_area [expr {100 * $utilization}]]
 
 write_checkpoint 2_1_floorplan.odb
