@@ -1,0 +1,207 @@
+Latent entropy decoder: integration notes
+=========================================
+
+``latdec`` is delivered as one flat hard block in ASAP7, with its twelve SRAM
+macros inside and no hierarchy to be timed apart. The chip sees the ports of the
+interface notes (*Latent entropy decoder: interface*), three asynchronous clocks,
+one reset for each clock, a JTAG TAP that starts the memory self-test, and 16 scan
+chains. The figures here are from run r08, the latest signed-off run in the run
+table, unless a figure names another source. The RTL has changed since r08 in the
+register-port reset and in the bitstream skid buffer, so the views of the next
+signed-off run will replace those of r08.
+
+Hand-off views
+--------------
+
+``make signoff`` builds the block from the RTL to GDS, writes the views, and runs
+the whole sign-off and the project's own checks. ``make handoff`` writes the set
+below into ``build/flow/handoff``, together with a manifest that lists every file.
+
+=========================== ======================================================
+view                        contents
+=========================== ======================================================
+GDS                         final layout. The memories are empty cells, since the
+                            kit has their abstracts only, and their layouts must be
+                            merged at the top.
+netlist                     final Verilog netlist, with scan stitched
+SPEF                        parasitics of the final layout at SS, TT and FF
+Liberty                     timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+                            and FF (0.77 V, 0 C), written from ``func`` with
+                            propagated clocks and without the port drivers
+LEF                         abstract with pins, obstructions and the M9 supply
+                            straps
+SDC                         one file for each mode: ``func``, ``shift``,
+                            ``capture`` and ``bist``
+scan chain description      each chain's ports, flops in order, lockup latches and
+                            polarity
+BIST description            *Latent entropy decoder: memory self-test*
+=========================== ======================================================
+
+The memories' timing views are typical only. The Liberty models at SS and FF
+therefore time every path through a memory with the typical view, and those arcs
+are estimates.
+
+Clocks
+------
+
+``clk``, ``reg_clk`` and ``tck`` are asynchronous to each other, and every crossing
+between them is inside the block. Each has its own tree. The memory clock pins hang
+on the register tree of ``clk`` (see the plan, *Clocking*), so the insertion delay
+of ``clk`` below includes them. These are the largest insertion delays from the
+clock port to any clock pin in ``func``, measured on r08 by
+``scripts/check_clock.tcl``.
+
+=========== ======== ======== ========
+clock       SS (ps)  TT (ps)  FF (ps)
+=========== ======== ======== ========
+``clk``     324.0    270.0    245.1
+``reg_clk`` 194.8    147.5    123.0
+``tck``     77.7     58.2     47.6
+=========== ======== ======== ========
+
+In ``shift`` the same check gives 321.7, 254.7 and 223.0 ps for ``clk``. The
+``clk`` row is the one to balance against on the chip's tree. ``reg_clk`` and
+``tck`` need no balancing with ``clk``.
+
+Port budgets
+------------
+
+The budget of an interface is the time that the logic outside the block may use on
+each side of the port. An input may arrive that long after the clock edge, and an
+output is needed that long before the next one. Inputs may change from the edge on,
+and outputs change no earlier than the edge (minimum delay 0). The edge is not the
+one at the clock port. It is the mean arrival of that clock at the block's
+registers at the same corner, memories left out. The hand-off SDC names as
+reference pin the register whose arrival is nearest that mean, and the sign-off
+checks the budgets against it.
+
+================================ =========== ==========================
+ports                            clock       budget
+================================ =========== ==========================
+``bs_*``                         ``clk``     590 ps
+``hp_*``                         ``clk``     470 ps
+``ft_*``                         ``clk``     645 ps
+``lat_*``                        ``clk``     470 ps
+``reg_*`` but clock and reset    ``reg_clk`` 2.5 ns
+``tms``, ``tdi``                 ``tck``     half a period
+``tdo``                          ``tck``     half a period, from the
+                                             falling edge that
+                                             launches it
+``scan_*``, ``test_mode``        ``clk``     half a period
+================================ =========== ==========================
+
+In ``shift`` every port gets half a period of its clock. The clock periods are
+those of the plan (*Clocks and resets*, *Modes*). Every budget was met in every
+mode and corner of r08.
+
+The means, computed for these notes on the r08 layout with the hand-off SPEF of
+each corner, the ``func`` constraints and the mean that the SDC's
+``at_mean_arrival`` uses, are:
+
+=========== ======== ======== ========
+clock       SS (ps)  TT (ps)  FF (ps)
+=========== ======== ======== ========
+``clk``     251.9    200.5    174.2
+``reg_clk`` 173.3    132.1    110.6
+``tck``     61.2     46.4     38.4
+=========== ======== ======== ========
+
+The Liberty models carry the block's own clock insertion, so a top-level timing run
+with them needs no further latency on these clocks.
+
+Resets
+------
+
+``rst_n``, ``reg_rst_n`` and ``trst_n`` are asynchronous and active low. In ``func``
+and ``bist`` the block synchronizes the release of ``rst_n`` and ``reg_rst_n`` to
+its own clocks, and the chip only has to hold each one low for its minimum length.
+The minimum lengths, what each reset does alone and the edges after it at which
+the stream and register ports accept transfers again are given in the plan,
+*Clocks and resets*. Note that the minimum length of ``reg_rst_n`` is counted in
+``clk`` cycles as well as in ``reg_clk`` cycles, whichever is longer, since the
+register-port change that followed r08.
+
+* In ``shift`` and ``capture`` the reset ports drive the resets of their domains
+  directly, so the tester controls them.
+* ``trst_n`` must be released while ``tms`` is high, so that the TAP stays in
+  Test-Logic-Reset. The SDC bounds its release by half a ``tck`` period in place of
+  recovery and removal checks.
+* Each input stream must start again at a tile boundary after ``rst_n``.
+
+Power and supply
+----------------
+
+At the workload of ``test=workload`` (eight tiles back to back, ``func``, TT) the
+block draws 77.3 mW in r08. This is an estimate, because the memories have typical
+views only and their power is a fixed figure for each macro.
+
+The grid is fed from the bump array of the plan (*Power grid and IR drop*), and
+the block's IR drop holds only for that pattern over the block. The supply pins in
+the LEF are the M9 straps of VDD and VSS. In r08 the array is placed as follows:
+
+* 5 x 4 sites, centred on the die, at x = 24.2 + 50i um (i = 0 to 4) and
+  y = 9.2 + 50j um (j = 0 to 3) from the die's lower-left corner.
+* VDD at the lower-left site, and VDD and VSS on alternate sites from there.
+* Each bump moves sideways onto the nearest M9 strap of its rail, by 2.7 um at
+  most, and feeds every strap of that rail under a 16 um pad, at points 4 um apart
+  along the straps. That gives 135 feed points for each rail.
+
+``scripts/bump_sources.py`` draws these points from the grid of each build. With
+bumps elsewhere over the block the IR check must be run again with the chip's own
+sources.
+
+The static drop in r08 is 1.55% on VDD (10.9 mV, at ``u_grp_mem[1]``) and 1.45% on
+VSS (10.1 mV, at ``u_grp_mem[3]``), with ideal supplies at the feed points and
+77.3 mW of load. It rests on the same memory estimates. The drop of the package
+and of the chip's grid up to the bumps adds to the block's own, so the chip's IR
+budget must leave the block its share.
+
+Test modes
+----------
+
+Every mode in the table is signed off with its own SDC. The clock rates of each
+mode are in the plan, *Modes*.
+
+=========== =========== ============= ===============================================
+mode        ``scan_en`` ``test_mode`` use
+=========== =========== ============= ===============================================
+``func``    0           0             decoding
+``shift``   1           1             loads and unloads the 16 chains. ``clk`` and
+                                      ``reg_clk`` must come from one tester clock,
+                                      because chains pass between the two domains
+                                      through lockup latches.
+``capture`` 0           1             one at-speed capture on ``clk``, launched on
+                                      capture
+``bist``    0           0             March C- on all memories, started and read
+                                      through the TAP as the BIST description gives
+=========== =========== ============= ===============================================
+
+``tck`` and the TAP are outside the chains and work in every mode. Chain ``i`` runs
+from ``scan_in[i]`` to ``scan_out[i]``. In r08 the chains hold 566 or 567 flops
+and four lockup latches in all. The scan flops store the inverse of their scan
+input, so a chain returns its input inverted when it holds an odd number of flops.
+The chain description gives each chain's polarity. Chains are stitched in placement
+order, so the flops that end them, and their polarity, change from one build to the
+next.
+
+Known weak points
+-----------------
+
+* Margins are thin in r08. Setup slack is +5.3 ps at SS on a bitstream input
+  path (``bs_tvalid`` to a ``bs_front`` skid register), and hold slack +7.5 ps at
+  FF on the feature memories' write data. Because the setup path starts at a port,
+  a bitstream input that misses its budget by a few picoseconds fails. The RTL
+  after r08 changes the skid buffer on that path.
+* The memories have typical views only, so every path through a memory, the power
+  and the IR drop are estimates. No SS or FF view of the memories exists to check
+  them against.
+* The GDS holds the memories as empty cells. Sign-off in r08 checked DRC and LVS
+  with the memories taken as their LEF pins, and the kit has no LVS deck, so the
+  metal was traced to the cells' pins and no device was extracted. The DRC deck
+  ran on 85 of the die's 425 windows.
+* In r08, a ``reg_rst_n`` pulse that meets a CDF row commit in flight can write an
+  all-zero row when ``clk`` is slowed to 2.5 ns. At the specified period the write
+  landed first in every case tried. The RTL after r08 changes the register-port
+  reset for this case, and no signed-off run includes that change yet.
+* Four mutants of the sign-off draw survive every bench run. The reasons are in
+  *Design review*, *Open points*.
