@@ -88,6 +88,16 @@ Second review
      - The issue rule did not wait for the feature buffer. A feature stream that stops after word 100 lets tile t+1 read tile t-1's features from word 101 on.
      - A tile issues only when its feature buffer is complete, and the buffer returns to ``ft_load`` after the tile's last feature read.
      - test=stalls (two long feature-stream pauses after beat 100), checked against the model; a planted fault that skips the wait fails it
+   * - S4
+     - not recorded
+     - A register write is accepted, or carried out a second time, while only the core is in reset, across the four-phase handshake of request and acknowledge levels.
+     - Each side's reset clears only its own level. An access that needs the core waits until the core leaves reset, and one that the core was handling when it reset is carried out again, which is harmless because every core access is idempotent. Staging accesses complete during a core reset.
+     - test=resets (a core reset in each cycle of a register crossing) and test=regs (a staging write during a core reset, reads that wait for the core); a write carried out twice is not told apart (see *Open points*)
+   * - S5
+     - not recorded
+     - The estimator arithmetic from the sums ``S`` and ``M`` to the scale index ``q`` and the mean ``mu``: the width of the sums, the rounding of negative sums and the clamps.
+     - Exact sums, each in 19 bits, floors as arithmetic right shifts, then the clamps, as *Parameter estimation* in the plan gives them.
+     - ``q`` and ``mu`` of every symbol against the model in ``tb/unit/run_lane.sh`` at three, four and five lanes; every latent against the model in every bench run; sums near their full range are not reached (see *Open points*)
 
 Open points
 -----------
@@ -119,6 +129,20 @@ Open points
   memory write then lands after the staging words are cleared and writes an all-zero
   row. At the specified 1.176 ns the write lands first in every case tried, and no
   bench run checks the slower clock.
+* S4: the crossing sweep of test=resets puts an 8-cycle ``rst_n`` pulse at each of
+  48 ``clk`` offsets into 192 accesses (reads of ``CONFIG`` and of both table windows,
+  and writes of ``CTRL``), and each access must complete with ``reg_ack`` and the
+  right data. The writes put 0 into ``CTRL``, which already holds 0, and no table row
+  commit meets a core reset. A write carried out twice, or acknowledged and not
+  carried out, would therefore pass. That a repeat is harmless rests on the plan's
+  argument that every core access is idempotent.
+* S5: the model's cases reach both clamps of ``q`` and of ``mu`` at every lane count
+  (at three lanes, ``mu`` reaches both in the case of test=malformed), and about
+  half of the symbols floor a negative sum with a remainder. The unit bench checked ``q`` and
+  ``mu`` of every symbol of the three-lane random, malformed, skewed and credit
+  cases at commit ``b799dd9``. The sums in every case stay within 25,903 in
+  magnitude, while weights and inputs can reach 131,072, so the upper bits of the
+  19-bit sums only ever carry the sign.
 * R2 and R3 are shown at three lanes only. The sign-off bench cannot change
   ``LANES``, so the four- and five-lane figures come from the unit benches
   (``tb/unit/run_sched.sh`` gives 4096 and 3280 cycles a tile, and
