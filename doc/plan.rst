@@ -477,14 +477,18 @@ Test
 
 The flow replaces every flop outside the TAP with an ``SDFH`` scan flop before
 placement and stitches 16 chains in placement order after global placement. The
-chains are within one flop of each other (619 or 620 flops at four lanes), and a
-``DLLx1`` lockup latch goes wherever a chain passes between ``clk`` and
-``reg_clk``. No chain ends on a synchronizer's first stage. ``SDFH`` has only an
-inverted output, so a chain of an odd number of flops returns its input inverted;
-the chain description that the flow writes gives each chain's polarity.
+chains are within one flop of each other, and a ``DLLx1`` lockup latch goes
+wherever a chain passes between ``clk`` and ``reg_clk``. In run r08 (three lanes)
+the chains hold 566 or 567 flops, with four lockup latches in all. The counts
+follow the netlist and the placement, so they can move by a few flops from one run
+to the next. No chain ends on a synchronizer's first stage. ``SDFH`` has only an
+inverted output, so a chain of an odd number of flops returns its input inverted.
+The chain description that the flow writes gives each chain's polarity.
 
 MBIST runs March C- on all twelve memories at once, at the ``clk`` rate, over each
 memory's own depth. It is started through the TAP and its status is read there.
+The TAP sequence, its length and the status of each memory are given in *Latent
+entropy decoder: memory self-test*.
 
 Verification and sign-off
 -------------------------
