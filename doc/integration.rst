@@ -1,11 +1,11 @@
 Latent entropy decoder: integration notes
 =========================================
 
-``latdec`` is delivered as one flat hard block in ASAP7, with its twelve SRAM
-macros inside and no hierarchy to be timed apart. The chip sees the ports of the
+``latdec`` is delivered as one flat hard block in ASAP7, with its SRAM macros
+inside and no hierarchy to be timed apart. The chip sees the ports of the
 interface notes (*Latent entropy decoder: interface*), three asynchronous clocks,
-one reset for each clock, a JTAG TAP that starts the memory self-test, and 16 scan
-chains. The figures here are from run r08, the latest signed-off run in the run
+one reset for each clock, a JTAG TAP that starts the memory self-test, and the
+scan chains. The figures here are from run r08, the latest signed-off run in the run
 table, unless a figure names another source. The RTL has changed since r08 in the
 register-port reset and in the bitstream skid buffer, so the views of the next
 signed-off run will replace those of r08.
@@ -143,7 +143,7 @@ the LEF are the M9 straps of VDD and VSS. In r08 the array is placed as follows:
   y = 9.2 + 50j um (j = 0 to 3) from the die's lower-left corner.
 * VDD at the lower-left site, and VDD and VSS on alternate sites from there.
 * Each bump moves sideways onto the nearest M9 strap of its rail, by 2.7 um at
-  most, and feeds every strap of that rail under a 16 um pad, at points 4 um apart
+  most, and feeds every strap of that rail under its pad, at points 4 um apart
   along the straps. That gives 135 feed points for each rail.
 
 ``scripts/bump_sources.py`` draws these points from the grid of each build. With
@@ -166,7 +166,7 @@ mode are in the plan, *Modes*.
 mode        ``scan_en`` ``test_mode`` use
 =========== =========== ============= ===============================================
 ``func``    0           0             decoding
-``shift``   1           1             loads and unloads the 16 chains. ``clk`` and
+``shift``   1           1             loads and unloads the chains. ``clk`` and
                                       ``reg_clk`` must come from one tester clock,
                                       because chains pass between the two domains
                                       through lockup latches.
@@ -177,12 +177,11 @@ mode        ``scan_en`` ``test_mode`` use
 =========== =========== ============= ===============================================
 
 ``tck`` and the TAP are outside the chains and work in every mode. Chain ``i`` runs
-from ``scan_in[i]`` to ``scan_out[i]``. In r08 the chains hold 566 or 567 flops
-and four lockup latches in all. The scan flops store the inverse of their scan
-input, so a chain returns its input inverted when it holds an odd number of flops.
-The chain description gives each chain's polarity. Chains are stitched in placement
-order, so the flops that end them, and their polarity, change from one build to the
-next.
+from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths of r08, the lockup
+latches and the inverting scan flops are described in the plan, *Test*, and the
+chain description of each build gives every chain's order and polarity. Chains
+are stitched in placement order, so the flops that end them, and with the lengths
+their polarity, can change from one build to the next.
 
 Known weak points
 -----------------
