@@ -6,10 +6,9 @@ and controlled through ``jtag_tap``, an IEEE 1149.1 TAP on ``tck``, ``trst_n``,
 ``tms``, ``tdi`` and ``tdo``. All twelve memories are tested at once, and each has
 its own fail bit in the status that the TAP reads back. The March elements and the
 effect of a run on the decoder are given in the interface notes (*Latent entropy
-decoder: interface*, *TAP*). This note gives the sequence that a test program
-drives, its length and the status values, all taken from the RTL and from the
-testbench runs ``test=mbist`` and ``test=mbist_fault``, which drive exactly this
-sequence.
+decoder: interface*, *TAP*). The sequence, its length and the status values
+below are taken from the RTL and from the testbench runs ``test=mbist`` and
+``test=mbist_fault``, which drive exactly this sequence.
 
 TAP
 ---
