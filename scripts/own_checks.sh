@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 flow_dir=${FLOW_DIR:-build/flow}
 final_odb=${FINAL_ODB:-$flow_dir/final.odb}
-chains=${SCAN_CHAIN_FILE:-$flow_dir/scan_chains.txt}
+scan_description=${SCAN_DESCRIPTION:-$flow_dir/scan_description.txt}
 log_dir=$flow_dir/logs
 mkdir -p "$log_dir"
 
@@ -30,7 +30,11 @@ run_check() {
   fi
 }
 
-run_check scan_shift scripts/scan_shift.sh "$final_odb" "$chains"
+# A description left from an earlier run must not reach the shift when this one fails.
+rm -f "$scan_description"
+run_check scan_description env FINAL_ODB="$final_odb" SCAN_DESCRIPTION="$scan_description" \
+  openroad -no_init -no_splash -exit scripts/scan_description.tcl
+run_check scan_shift env FINAL_ODB="$final_odb" SCAN_DESCRIPTION="$scan_description" scripts/scan_shift.sh
 run_check fourstate_rtl scripts/fourstate_reset.sh
 run_check fourstate_netlist scripts/fourstate_reset.sh "$final_odb"
 run_check vt_mix env CHECK_DB="$final_odb" openroad -no_init -no_splash -exit scripts/check_vt.tcl
