@@ -476,8 +476,17 @@ placement and stitches 16 chains in placement order after global placement. The
 chains are within one flop of each other (619 or 620 flops at four lanes), and a
 ``DLLx1`` lockup latch goes wherever a chain passes between ``clk`` and
 ``reg_clk``. No chain ends on a synchronizer's first stage. ``SDFH`` has only an
-inverted output, so a chain of an odd number of flops returns its input inverted;
-the chain description that the flow writes gives each chain's polarity.
+inverted output, so a chain of an odd number of flops returns its input inverted.
+
+The scan description that goes with the netlist is written by
+``scripts/scan_description.tcl``, which traces each chain in the final database
+from its ``scan_in`` port to its ``scan_out`` port. For each chain it gives the
+ports, the length, the flops in shift order with their inversions from
+``scan_in`` and to ``scan_out``, the chain's polarity, and the clock of each
+segment and each lockup latch. For the block it gives the shift frequency and the
+settings of ``scan_en``, ``test_mode`` and the resets: ``rst_n`` and ``reg_rst_n``
+are held high in shift and set by the pattern in capture, and ``trst_n`` is held
+low in both, which keeps the TAP in Test-Logic-Reset.
 
 MBIST runs March C- on all twelve memories at once, at the ``clk`` rate, over each
 memory's own depth. It is started through the TAP and its status is read there.
@@ -521,7 +530,8 @@ The block is one flat level, so the sign-off run's timing is the flat timing. Th
 ``signoff`` command judges the bench on RTL and netlists, coverage, mutants,
 equivalence, crossings, timing in every mode and corner, the layout, power, IR drop,
 DRC and LVS. The project's own scripts cover the rest: ``scripts/scan_shift.sh``
-shifts a pattern through every chain of the final netlist,
+shifts a pattern through every chain of the final netlist with the settings of
+the scan description, and checks its lengths, polarities and flop order,
 ``scripts/fourstate_reset.sh`` shows that no control output is unknown after reset
 (RTL and netlist, in Icarus), ``scripts/check_floorplan.tcl`` holds the layout to
 the floorplan and scan targets, ``scripts/check_vt.tcl`` counts the threshold
