@@ -29,9 +29,9 @@ KEY_detail_route = $(call stage_key,$(SCRIPTS)/detail_route.tcl $(BACKEND_SCRIPT
 KEY_fill = $(call stage_key,$(SCRIPTS)/fill.tcl $(BACKEND_SCRIPTS) $(ROUTE_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER FILL_%))
 KEY_eco = $(call stage_key,$(SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS) $(FILL_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER GRT_% DRT_% FILL_% ECO_%))
 KEY_gds = $(call stage_key,$(SCRIPTS)/gds.py $(FINAL_DEF) $(FINAL_ODB),$(call settings,KLAYOUT_TECH GDS_% SC_LEF MACRO_LEF TECH_LEF))
-KEY_views = $(call stage_key,$(SCRIPTS)/views.tcl $(BACKEND_SCRIPTS) $(FINAL_ODB) $(FUNC_SDC) $(SDC_FILES),$(CORNER_SETTINGS) $(call settings,VIEWS_% RCX_RULES))
 
-.PHONY: cts grt route fill final gds eco views check-clock handoff picture power-sources backend
+.PHONY: cts grt route fill final gds eco views layout-views scan-description check-clock handoff \
+	picture power-sources backend
 
 cts: place
 	$(call run_stage,cts,$(CTS_OUT),$(call run_openroad,cts))
@@ -66,12 +66,61 @@ endif
 gds: final
 	$(call run_stage,gds,$(FINAL_GDS),$(KLAYOUT) -zz -r $(SCRIPTS)/gds.py)
 
-views: gds
+# HAND-OFF VIEWS
+# Each corner's session extracts the block and writes its SPEF and timing model. Each mode's
+# session reads the SPEF of every corner and writes the mode's SDC as sign-off reads it.
+VIEWS_CORNERS = ss tt ff
+MODEL_MODE = func
+SIGNOFF_CONFIG = signoff/latdec.toml
+SIGNOFF_SDC = /opt/signoff/sdc.tcl
+
+# The modes and their SDC files are read from the sign-off configuration, so that the views follow
+# what sign-off times.
+sign_off_modes = $(shell $(PYTHON) -c 'import tomllib; modes = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["mode"]; $(1)')
+VIEWS_MODES := $(call sign_off_modes,print(*(m["name"] for m in modes)))
+mode_sdc = $(call sign_off_modes,print(*next(m["sdc"] for m in modes if m["name"] == "$(1)")))
+ifeq ($(VIEWS_MODES),)
+$(error $(SIGNOFF_CONFIG) gives no mode, so there is no SDC to hand off)
+endif
+
+CORNER_VIEWS = $(addprefix timing-model-,$(VIEWS_CORNERS))
+MODE_VIEWS = $(addprefix mode-sdc-,$(VIEWS_MODES))
+
+VIEWS_INPUTS = $(BACKEND_SCRIPTS) $(FINAL_ODB)
+SDC_INPUTS = $(SDC_FILES) $(SIGNOFF_CONFIG) $(SIGNOFF_SDC)
+KEY_layout_views = $(call stage_key,$(SCRIPTS)/views.tcl $(VIEWS_INPUTS),$(call settings,SLOW_LIB MACRO_LIB))
+KEY_timing_model = $(call stage_key,$(SCRIPTS)/timing_model.tcl $(VIEWS_INPUTS) $(SDC_INPUTS),$(CORNER_SETTINGS) $(call settings,SLOW_LIB RCX_RULES MODEL_MODE))
+KEY_mode_sdc = $(call stage_key,$(SCRIPTS)/mode_sdc.tcl $(VIEWS_INPUTS) $(SDC_INPUTS) $(addprefix $(STAMP_DIR)/timing_model_,$(VIEWS_CORNERS)),$(CORNER_SETTINGS) $(call settings,SLOW_LIB VIEWS_CORNERS))
+$(foreach corner,$(VIEWS_CORNERS),$(eval KEY_timing_model_$(corner) = $$(KEY_timing_model)))
+$(foreach mode,$(VIEWS_MODES),$(eval KEY_mode_sdc_$(mode) = $$(KEY_mode_sdc)))
+
+.PHONY: $(CORNER_VIEWS) $(MODE_VIEWS)
+
+layout-views: final
 	@mkdir -p $(VIEWS_DIR)
-	$(call run_stage,views,$(VIEWS_DIR)/latdec.lef,for corner in all ss tt ff; do \
-	  VIEWS_CORNER=$$corner $(call run_openroad,views) || exit 1; done)
-	cp $(FINAL_GDS) $(VIEWS_DIR)/latdec.gds
-	@ls -l $(VIEWS_DIR)
+	$(call run_stage,layout_views,$(VIEWS_DIR)/latdec.v,$(call run_openroad,views))
+
+$(CORNER_VIEWS): timing-model-%: final
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,timing_model_$*,$(VIEWS_DIR)/latdec_$*.lib,VIEWS_CORNER=$* \
+	  VIEWS_SDC="$(call mode_sdc,$(MODEL_MODE))" $(call run_openroad,timing_model))
+
+$(MODE_VIEWS): mode-sdc-%: $(CORNER_VIEWS)
+	$(call run_stage,mode_sdc_$*,$(VIEWS_DIR)/latdec_$*.sdc,VIEWS_MODE=$* VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	  VIEWS_SDC="$(call mode_sdc,$*)" $(call run_openroad,mode_sdc))
+
+views: gds layout-views $(CORNER_VIEWS) $(MODE_VIEWS)
+
+# SCAN DESCRIPTION
+HANDOFF_SCAN_SCRIPT = scripts/scan_description.tcl
+KEY_scan_description = $(call stage_key,$(HANDOFF_SCAN_SCRIPT) $(FINAL_ODB),)
+
+scan-description: final
+	@test -f $(HANDOFF_SCAN_SCRIPT) || { echo "scan-description: $(HANDOFF_SCAN_SCRIPT) is missing"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,scan_description,$(VIEWS_DIR)/latdec_scan.txt,FINAL_ODB=$(FINAL_ODB) \
+	  SCAN_DESCRIPTION=$(VIEWS_DIR)/latdec_scan.txt $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) \
+	  -exit $(HANDOFF_SCAN_SCRIPT))
 
 check-clock:
 	@mkdir -p $(LOG_DIR)
@@ -83,11 +132,26 @@ check-clock:
 	    { echo "FAIL $$mode $$corner: no result, see $(LOG_DIR)/check_clock_$${corner}_$$mode.log"; status=1; }; \
 	done; done; exit $$status
 
-# HAND-OFF COPY
-# The views that the repository keeps; GDS and SPEF stay in the build folder.
-handoff: views
-	cp $(addprefix $(VIEWS_DIR)/,latdec.lef latdec_ss.lib latdec_tt.lib latdec_ff.lib latdec.sdc) views/
-	gzip -9 -n -c $(VIEWS_DIR)/latdec.v > views/latdec.v.gz
+# HAND-OFF
+# The folder is emptied first, so that it holds the views of this build alone. The manifest gives
+# each file's size and SHA-256, the commit and the run's name.
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+HANDOFF_BIST_DOC = doc/bist.rst
+HANDOFF_VIEWS = latdec.v latdec.lef latdec_scan.txt $(foreach corner,$(VIEWS_CORNERS),latdec_$(corner).spef \
+	latdec_$(corner).lib) $(foreach mode,$(VIEWS_MODES),latdec_$(mode).sdc)
+
+handoff:
+	@test -n "$(RUN)" || { echo "handoff: name the run, as in make handoff RUN=r09"; exit 1; }
+	@test -f $(HANDOFF_SCAN_SCRIPT) || { echo "handoff: $(HANDOFF_SCAN_SCRIPT) is missing, so there is no scan description"; exit 1; }
+	@test -f $(HANDOFF_BIST_DOC) || { echo "handoff: $(HANDOFF_BIST_DOC) is missing, so there is no BIST description"; exit 1; }
+	@$(MAKE) --no-print-directory views scan-description
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/latdec.gds
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
+	cp $(HANDOFF_BIST_DOC) $(HANDOFF_DIR)/latdec_bist.rst
+	$(PYTHON) $(SCRIPTS)/manifest.py --run $(RUN) --source $(FINAL_ODB) $(HANDOFF_DIR)
+	@ls -l $(HANDOFF_DIR)
 
 # LAYOUT PICTURE
 # The README's picture of the final layout.
