@@ -159,8 +159,9 @@ ci:
 # The whole sign-off run on the final layout, then the project's own checks. Either failing
 # fails the target; a miss that signoff/pending lists leaves it open instead. The supply feed
 # points are drawn again from the grid that this build made. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
-signoff: views power-sources
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars. The hand-off views are
+# built apart, by make handoff.
+signoff: gds power-sources
 	@status=0; \
 	$(SIGNOFF) run signoff/latdec.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	FLOW_DIR=$(FLOW_DIR) FINAL_ODB=$(FINAL_ODB) scripts/own_checks.sh || status=1; \
