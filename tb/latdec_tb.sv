@@ -1498,8 +1498,8 @@ module latdec_tb;
     check_counters(case_tiles, 0, 0, 0);
     for (int tile = 1; tile < case_tiles; tile++)
       if (tile_word_errors[tile] != 0)
-        $error("tile %0d: %0d latent words wrong after its segment paused behind the first line, as when credit counts the padding of the segment ahead",
-               tile, tile_word_errors[tile]);
+        fail($sformatf("tile %0d: %0d latent words wrong after its segment paused behind the first line, as when credit counts the padding of the segment ahead",
+                       tile, tile_word_errors[tile]));
   endtask
 
   task automatic test_credit();
