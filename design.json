@@ -75,9 +75,7 @@
       "+test=malformed",
       "+test=skewed",
       "+test=credit",
-      "+test=tap",
-      "+test=mbist",
-      "+test=mbist_fault"
+      "+test=tap,mbist,mbist_fault"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1740,13 +1740,8 @@ module latdec_tb;
   endtask
 
   // SEQUENCE
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    test_random = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
-    if (test_random == 0)
-      test_random = 1;
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "stalls": test_stalls();
       "starved": test_starved();
@@ -1758,8 +1753,25 @@ module latdec_tb;
       "tap": test_tap();
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
-      default: fail($sformatf("no test named %s", test_name));
+      default: fail($sformatf("no test named %s", name));
     endcase
+  endtask
+
+  // A run may name several tests, separated by commas, so that short tests can share one
+  // of the twelve sign-off runs. Each test starts from its own power-on.
+  initial begin
+    int first;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    test_random = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (test_random == 0)
+      test_random = 1;
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        run_test(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
     clk_cycles(20);
     finish_bench();
   end
