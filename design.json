@@ -71,11 +71,14 @@
       "+test=stalls",
       "+test=starved",
       "+test=regs",
-      "+test=resets",
+      "+test=resets,port_resets",
       "+test=malformed",
       "+test=skewed",
       "+test=credit",
-      "+test=tap,mbist,mbist_fault"
+      "+test=tap,mbist,mbist_fault",
+      "+test=port_resets +period_ns=2.5",
+      "+test=port_resets +period_ns=5",
+      "+test=port_resets +period_ns=10"
     ]
   },
   "spec": "doc/plan.rst",

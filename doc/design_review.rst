@@ -117,8 +117,10 @@ Open points
 * A reset of the register port that meets a commit of CDF word 7 in flight should
   drop the access without ``reg_ack``. With the core clock slowed to 2.5 ns the
   memory write then lands after the staging words are cleared and writes an all-zero
-  row. At the specified 1.176 ns the write lands first in every case tried, and no
-  bench run checks the slower clock.
+  row. ``test=port_resets`` asserts ``reg_rst_n``, ``rst_n`` and both in every
+  cycle of a weight and a CDF row write at core periods of 1.176, 2.5, 5 and 10 ns.
+  On this RTL ``reg_rst_n`` alone leaves an all-zero row at 2.5 ns and slower, in
+  weight rows too, and both resets together do so at 1.176 ns.
 * R2 and R3 are shown at three lanes only. The sign-off bench cannot change
   ``LANES``, so the four- and five-lane figures come from the unit benches
   (``tb/unit/run_sched.sh`` gives 4096 and 3280 cycles a tile, and

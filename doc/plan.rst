@@ -505,6 +505,11 @@ run                    what it shows
 ``test=resets``        each reset alone in mid-traffic at its minimum length, all
                        together from a random state, a reset in every cycle of a register
                        crossing, and the port window of *Clocks and resets*
+``test=port_resets``   ``reg_rst_n``, ``rst_n`` and both together in every ``reg_clk``
+                       cycle of a weight row write and of a CDF row write, at the minimum
+                       lengths and longer, with the decoder stopped. The row afterwards,
+                       the cleared staging words and the first access after the reset are
+                       checked. It runs at core periods of 1.176, 2.5, 5 and 10 ns.
 ``test=malformed``     truncated, long and bad-state segments and their counters
 ``test=skewed``        peaked and flat CDF rows
 ``test=credit``        a bitstream pause right after the next segment's states, while
@@ -516,6 +521,11 @@ run                    what it shows
 ``test=mbist``         every memory passes March C-
 ``test=mbist_fault``   a stuck bit in each memory in turn is reported by its own bit
 ====================== ================================================================
+
+Sign-off accepts at most twelve runs, so a run may name several tests
+(``+test=tap,mbist,mbist_fault``), each starting from its own power-on. The first
+``+period_ns`` on the command line sets the core period, so a run's own value wins
+over the one that ``signoff`` and ``scripts/run_bench.sh`` add at the end.
 
 The block is one flat level, so the sign-off run's timing is the flat timing. The
 ``signoff`` command judges the bench on RTL and netlists, coverage, mutants,

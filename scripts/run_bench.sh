@@ -50,6 +50,7 @@ for args in "${runs[@]}"; do
   fi
   log="$build/run.$name.log"
   start=$(date +%s.%N)
+  # The bench takes the first +period_ns, so a run's own period wins over the one added here.
   # shellcheck disable=SC2086
   "$build/obj/bench" +verilator+seed+1 $args +period_ns=1.176 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)

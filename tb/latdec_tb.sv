@@ -1414,6 +1414,251 @@ module latdec_tb;
     check_counters(2, 0, 0, 0);
   endtask
 
+  // TEST: PORT RESETS DURING A TABLE ROW WRITE
+  localparam int HIT_REG = 0;
+  localparam int HIT_CORE = 1;
+  localparam int HIT_BOTH = 2;
+
+  realtime clk_rise_at = 0.0;
+  realtime reg_rise_at = 0.0;
+  longint reg_count = 0;
+
+  always @(posedge clk)
+    clk_rise_at = $realtime;
+
+  always @(posedge reg_clk) begin
+    reg_rise_at = $realtime;
+    reg_count++;
+  end
+
+  int port_row [0:1];                   // weight row, CDF row
+  logic [255:0] port_row_now [0:1];     // as last read back
+  int port_span [0:1];                  // reg_clk cycles of a whole row write
+  int port_kept = 0;                    // cases that left the old row
+  int port_taken = 0;                   // and that wrote the staged one
+  int port_lost = 0;                    // cases with an access lost
+
+  function automatic logic [15:0] row_address(input bit cdf, input int row, input int word);
+    return cdf ? ADDR_CDF + 16'(8 * row + word) : ADDR_WT + 16'(4 * row + word);
+  endfunction
+
+  function automatic logic [31:0] fresh_word();
+    logic [31:0] word;
+    word = next_random(test_random);
+    return word == 32'h0 ? 32'h1 : word;
+  endfunction
+
+  function automatic string row_text(input bit cdf, input logic [255:0] value);
+    return cdf ? $sformatf("%064h", value) : $sformatf("%032h", value[127:0]);
+  endfunction
+
+  function automatic string reset_text(input int kind);
+    string text;
+    case (kind)
+      HIT_REG: text = "reg_rst_n";
+      HIT_CORE: text = "rst_n";
+      default: text = "both resets";
+    endcase
+    return text;
+  endfunction
+
+  function automatic real reg_reset_minimum();
+    return 8.0 * reg_period > 6.0 * clk_period ? 8.0 * reg_period : 6.0 * clk_period;
+  endfunction
+
+  // A reset that changes at a rising edge would race the window checks above, so each
+  // reset edge keeps 0.3 ns from the edges of reg_clk and 15% of a period from those of clk.
+  task automatic step_off_edges(input bit reg_side, input bit core_side);
+    for (int step = 0; step < 400; step++) begin
+      real reg_phase;
+      real clk_phase;
+      reg_phase = $realtime - reg_rise_at;
+      clk_phase = ($realtime - clk_rise_at) / clk_period;
+      if (!(reg_side && (reg_phase < 0.3 || reg_phase > reg_period - 0.3)) &&
+          !(core_side && (clk_phase < 0.15 || clk_phase > 0.85)))
+        return;
+      #(0.05ns);
+    end
+  endtask
+
+  task automatic port_reset_pulse(input bit reg_hit, input bit core_hit, input real reg_length, input real core_length);
+    step_off_edges(reg_hit, core_hit);
+    fork
+      if (reg_hit) begin
+        reg_rst_n = 1'b0;
+        #(reg_length * 1ns);
+        step_off_edges(1'b1, 1'b0);
+        reg_rst_n = 1'b1;
+      end
+      if (core_hit) begin
+        rst_n = 1'b0;
+        #(core_length * 1ns);
+        step_off_edges(1'b0, 1'b1);
+        rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Software gives up a row at the first access that the port loses.
+  task automatic write_row_until_lost(input bit cdf, input int row, input logic [255:0] value, output int acked_words);
+    acked_words = 0;
+    for (int word = 0; word < (cdf ? 8 : 4); word++) begin
+      logic [31:0] ignored;
+      bit acked;
+      reg_access(1'b1, row_address(cdf, row, word), value[32*word+:32], ignored, acked);
+      if (!acked)
+        return;
+      acked_words++;
+    end
+  endtask
+
+  task automatic read_row(input bit cdf, input int row, output logic [255:0] value);
+    value = '0;
+    for (int word = 0; word < (cdf ? 8 : 4); word++) begin
+      logic [31:0] data;
+      reg_read(row_address(cdf, row, word), data);
+      value[32*word+:32] = data;
+    end
+  endtask
+
+  task automatic port_reset_case(input bit cdf, input int kind, input int offset, input bit longer);
+    int words;
+    int row;
+    int acked_words;
+    bit reg_hit;
+    bit core_hit;
+    bit commit_acked;
+    bit commit_presented;
+    real reg_length;
+    real core_length;
+    real phase;
+    string table_name;
+    string length_name;
+    string what;
+    string expectation;
+    logic [255:0] old_row;
+    logic [255:0] staged;
+    logic [255:0] seen;
+    logic [255:0] wanted;
+    logic [31:0] value;
+    logic [31:0] last;
+    bit acked;
+
+    words = cdf ? 8 : 4;
+    row = port_row[cdf];
+    reg_hit = kind != HIT_CORE;
+    core_hit = kind != HIT_REG;
+    old_row = port_row_now[cdf];
+    staged = '0;
+    for (int word = 0; word < words; word++)
+      staged[32*word+:32] = fresh_word();
+    reg_length = reg_reset_minimum();
+    core_length = 8.0 * clk_period;
+    if (longer) begin
+      reg_length += real'(1 + next_random(test_random) % 8) * reg_period;
+      core_length += real'(1 + next_random(test_random) % 24) * clk_period;
+    end
+    phase = real'(next_random(test_random) % 1000) / 1000.0;
+    table_name = "WT";
+    if (cdf)
+      table_name = "CDF";
+    length_name = "minimum";
+    if (longer)
+      length_name = "longer";
+    what = $sformatf("%s[%0d], %s %0.2f reg_clk cycles into the row write (%s length, clk %0.3f ns)", table_name, row,
+                     reset_text(kind), real'(offset) + phase, length_name, clk_period);
+
+    // row write meets the reset
+    @(negedge reg_clk);
+    fork
+      write_row_until_lost(cdf, row, staged, acked_words);
+      begin
+        @(negedge reg_clk);
+        #((real'(offset) + phase) * reg_period * 1ns);
+        port_reset_pulse(reg_hit, core_hit, reg_length, core_length);
+      end
+    join
+    if (!reg_hit && acked_words != words)
+      fail($sformatf("%s: word %0d lost", what, acked_words));
+
+    // port window after the reset
+    reg_access(1'b0, ADDR_ID, 32'h0, value, acked);
+    if (!acked)
+      fail($sformatf("%s: first read of ID after the reset lost", what));
+    else
+      expect_value($sformatf("%s: ID after the reset", what), value, ID_VALUE);
+
+    // row after the reset
+    commit_acked = acked_words == words;
+    commit_presented = acked_words >= words - 1;
+    read_row(cdf, row, seen);
+    if (commit_acked)
+      expectation = {"staged ", row_text(cdf, staged)};
+    else if (commit_presented)
+      expectation = {"old ", row_text(cdf, old_row), " or staged ", row_text(cdf, staged)};
+    else
+      expectation = {"old ", row_text(cdf, old_row)};
+    if (commit_acked ? seen !== staged : commit_presented ? seen !== staged && seen !== old_row : seen !== old_row)
+      fail($sformatf("%s: row reads %s, expected %s", what, row_text(cdf, seen), expectation));
+    port_kept += seen === old_row;
+    port_taken += seen === staged;
+    port_lost += acked_words != words;
+
+    // staging words after the reset
+    last = fresh_word();
+    reg_write(row_address(cdf, row, words - 1), last);
+    wanted = reg_hit ? '0 : staged;
+    wanted[32*(words-1)+:32] = last;
+    read_row(cdf, row, seen);
+    if (seen !== wanted)
+      fail($sformatf("%s: row reads %s after its last word alone was written again, expected %s", what, row_text(cdf, seen),
+                     row_text(cdf, wanted)));
+    port_row_now[cdf] = seen;
+  endtask
+
+  task automatic test_port_resets();
+    string table_name [0:1] = '{"WT", "CDF"};
+    string length_name [0:1] = '{"minimum", "longer"};
+    bring_up("");
+    note($sformatf("port resets against table row writes at clk %0.3f ns, reg_clk %0.3f ns", clk_period, reg_period));
+
+    // rows and their write spans
+    port_row[0] = next_random(test_random) % 256;
+    port_row[1] = next_random(test_random) % 64;
+    for (int cdf = 0; cdf < 2; cdf++) begin
+      logic [255:0] staged;
+      logic [255:0] seen;
+      longint start;
+      int acked_words;
+      staged = '0;
+      for (int word = 0; word < (cdf ? 8 : 4); word++)
+        staged[32*word+:32] = fresh_word();
+      start = reg_count;
+      write_row_until_lost(cdf[0], port_row[cdf], staged, acked_words);
+      port_span[cdf] = int'(reg_count - start);
+      read_row(cdf[0], port_row[cdf], seen);
+      if (seen !== staged)
+        fail($sformatf("%s[%0d] reads %s after a plain row write, expected %s", table_name[cdf], port_row[cdf],
+                       row_text(cdf[0], seen), row_text(cdf[0], staged)));
+      port_row_now[cdf] = seen;
+      note($sformatf("%s row write takes %0d reg_clk cycles", table_name[cdf], port_span[cdf]));
+    end
+
+    // every cycle of each row write, for each reset and length
+    for (int kind = HIT_REG; kind <= HIT_BOTH; kind++)
+      for (int longer = 0; longer < 2; longer++)
+        for (int cdf = 1; cdf >= 0; cdf--) begin
+          note($sformatf("%s against %s row writes, %s length", reset_text(kind), table_name[cdf], length_name[longer]));
+          port_kept = 0;
+          port_taken = 0;
+          port_lost = 0;
+          for (int offset = 0; offset <= port_span[cdf] + 1; offset++)
+            port_reset_case(cdf[0], kind, offset, longer[0]);
+          note($sformatf("%0d cases: %0d left the old row, %0d wrote the staged row, %0d lost an access", port_span[cdf] + 2,
+                         port_kept, port_taken, port_lost));
+        end
+  endtask
+
   // TEST: MALFORMED SEGMENTS
   task automatic test_malformed(input string kind);
     logic [31:0] status;
@@ -1747,6 +1992,7 @@ module latdec_tb;
       "starved": test_starved();
       "regs": test_regs();
       "resets": test_resets();
+      "port_resets": test_port_resets();
       "malformed": test_malformed("malformed");
       "skewed": test_malformed("skewed");
       "credit": test_credit();
