@@ -52,13 +52,20 @@ module latdec_tb;
     end
   end
 
+  // A test may stretch one low phase of reg_clk, so that clocks whose periods divide
+  // each other still meet at every phase.
+  real reg_stretch = 0.0;
+
   initial begin
+    real stretch;
     #(1.371ns);
     forever begin
       reg_clk = 1'b1;
       #(0.5 * reg_period * 1ns);
       reg_clk = 1'b0;
-      #(0.5 * reg_period * 1ns);
+      stretch = reg_stretch;
+      reg_stretch = 0.0;
+      #((0.5 * reg_period + stretch) * 1ns);
     end
   end
 
@@ -172,8 +179,11 @@ module latdec_tb;
 
   real watchdog_ns = 2000000.0;
 
+  // Register crossings take longer at core periods above 10 ns, and so may a test.
   initial begin
     #(1ns);
+    if (clk_period > 10.0)
+      watchdog_ns *= clk_period / 10.0;
     #(watchdog_ns * 1ns);
     fail($sformatf("watchdog: test %s still running", test_name));
     $display("BENCH FAIL test=%s: watchdog time-out", test_name);
@@ -1569,6 +1579,9 @@ module latdec_tb;
                      reset_text(kind), real'(offset) + phase, length_name, clk_period);
 
     // row write meets the reset
+    reg_stretch = real'(next_random(test_random) % 1000) / 1000.0 * clk_period;
+    @(posedge reg_clk);
+    @(posedge reg_clk);
     @(negedge reg_clk);
     fork
       write_row_until_lost(cdf, row, staged, acked_words);
