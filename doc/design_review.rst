@@ -114,13 +114,14 @@ Open points
   least four cycles apart. 18 holds a feature memory's chip enable at 1, which
   costs power only, by reasoning. 97 sets a written bit early (R1 above). For none
   of the four is a port stimulus known that the plan allows and that tells it apart.
-* A reset of the register port that meets a commit of CDF word 7 in flight should
-  drop the access without ``reg_ack``. With the core clock slowed to 2.5 ns the
-  memory write then lands after the staging words are cleared and writes an all-zero
-  row. ``test=port_resets`` asserts ``reg_rst_n``, ``rst_n`` and both in every
+* A register-port reset that met a row commit wrote an all-zero row at core periods
+  of 2.5 ns and slower, in weight and CDF rows, and at 1.176 ns when both resets were
+  asserted together. The staging words were cleared while the core could still write
+  the row it had taken, and they are now cleared as the reset ends.
+  ``test=port_resets`` asserts ``reg_rst_n``, ``rst_n`` and both in every ``reg_clk``
   cycle of a weight and a CDF row write at core periods of 1.176, 2.5, 5 and 10 ns.
-  On this RTL ``reg_rst_n`` alone leaves an all-zero row at 2.5 ns and slower, in
-  weight rows too, and both resets together do so at 1.176 ns.
+  It passes on the current RTL and fails on a copy that clears the words during the
+  reset, as the earlier RTL did.
 * R2 and R3 are shown at three lanes only. The sign-off bench cannot change
   ``LANES``, so the four- and five-lane figures come from the unit benches
   (``tb/unit/run_sched.sh`` gives 4096 and 3280 cycles a tile, and

@@ -511,9 +511,10 @@ run                    what it shows
                        crossing, and the port window of *Clocks and resets*
 ``test=port_resets``   ``reg_rst_n``, ``rst_n`` and both together in every ``reg_clk``
                        cycle of a weight row write and of a CDF row write, at the minimum
-                       lengths and longer, with the decoder stopped. The row afterwards,
-                       the cleared staging words and the first access after the reset are
-                       checked. It runs at core periods of 1.176, 2.5, 5 and 10 ns.
+                       lengths and longer, with the decoder stopped and a new phase
+                       between the clocks in each case. The row afterwards, the cleared
+                       staging words and the first access after the reset are checked.
+                       It runs at core periods of 1.176, 2.5, 5 and 10 ns.
 ``test=malformed``     truncated, long and bad-state segments and their counters
 ``test=skewed``        peaked and flat CDF rows
 ``test=credit``        a bitstream pause right after the next segment's states, while
