@@ -89,12 +89,12 @@ Second review
      - A tile issues only when its feature buffer is complete, and the buffer returns to ``ft_load`` after the tile's last feature read.
      - test=stalls (two long feature-stream pauses after beat 100), checked against the model; a planted fault that skips the wait fails it
    * - S4
-     - not recorded
+     - not given
      - A register write is accepted, or carried out a second time, while only the core is in reset, across the four-phase handshake of request and acknowledge levels.
      - Each side's reset clears only its own level. An access that needs the core waits until the core leaves reset, and one that the core was handling when it reset is carried out again, which is harmless because every core access is idempotent. Staging accesses complete during a core reset.
-     - test=resets (a core reset in each cycle of a register crossing) and test=regs (a staging write during a core reset, reads that wait for the core); a write carried out twice is not told apart (see *Open points*)
+     - test=resets (a core reset in each cycle of a register crossing), test=port_resets (a core reset in each cycle of a row commit, at four core periods) and test=regs (a staging write during a core reset, reads that wait for the core); a write carried out twice is not told apart (see *Open points*)
    * - S5
-     - not recorded
+     - not given
      - The estimator arithmetic from the sums ``S`` and ``M`` to the scale index ``q`` and the mean ``mu``: the width of the sums, the rounding of negative sums and the clamps.
      - Exact sums, each in 19 bits, floors as arithmetic right shifts, then the clamps, as *Parameter estimation* in the plan gives them.
      - ``q`` and ``mu`` of every symbol against the model in ``tb/unit/run_lane.sh`` at three, four and five lanes; every latent against the model in every bench run; sums near their full range are not reached (see *Open points*)
@@ -124,17 +124,22 @@ Open points
   least four cycles apart. 18 holds a feature memory's chip enable at 1, which
   costs power only, by reasoning. 97 sets a written bit early (R1 above). For none
   of the four is a port stimulus known that the plan allows and that tells it apart.
-* A reset of the register port that meets a commit of CDF word 7 in flight should
-  drop the access without ``reg_ack``. With the core clock slowed to 2.5 ns the
-  memory write then lands after the staging words are cleared and writes an all-zero
-  row. At the specified 1.176 ns the write lands first in every case tried, and no
-  bench run checks the slower clock.
+* A register-port reset that met a row commit wrote an all-zero row at core periods
+  of 2.5 ns and slower, in weight and CDF rows, and at 1.176 ns when both resets were
+  asserted together. The staging words were cleared while the core could still write
+  the row it had taken, and they are now cleared as the reset ends.
+  ``test=port_resets`` asserts ``reg_rst_n``, ``rst_n`` and both in every ``reg_clk``
+  cycle of a weight and a CDF row write at core periods of 1.176, 2.5, 5 and 10 ns.
+  It passes on the current RTL and fails on a copy that clears the words during the
+  reset, as the earlier RTL did.
 * S4: the crossing sweep of test=resets puts an 8-cycle ``rst_n`` pulse at each of
   48 ``clk`` offsets into 192 accesses (reads of ``CONFIG`` and of both table windows,
   and writes of ``CTRL``), and each access must complete with ``reg_ack`` and the
-  right data. The writes put 0 into ``CTRL``, which already holds 0, and no table row
-  commit meets a core reset. A write carried out twice, or acknowledged and not
-  carried out, would therefore pass. That a repeat is harmless rests on the plan's
+  right data. The writes put 0 into ``CTRL``, which already holds 0. Since then
+  ``test=port_resets`` puts ``rst_n`` into every ``reg_clk`` cycle of a weight and a
+  CDF row commit, and each commit must end with ``reg_ack`` and the staged row. A
+  write carried out twice is still not told apart from one carried out once, since
+  the repeat writes the same row. That a repeat is harmless rests on the plan's
   argument that every core access is idempotent.
 * S5: the model's cases reach both clamps of ``q`` and of ``mu`` at every lane count
   (at three lanes, ``mu`` reaches both in the case of test=malformed), and about
