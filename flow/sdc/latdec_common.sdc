@@ -25,17 +25,50 @@ set_load 5 [all_outputs]
 
 # CLOCK CROSSINGS
 # clk, reg_clk and tck are asynchronous to each other. Each crossing is bounded by one period of
-# the clock that reads it and has no hold check, since unrelated edges have no fixed order. In
-# shift the scan chains also pass between clk and reg_clk, through lockup latches.
+# the clock that reads it and has no hold check, since unrelated edges have no fixed order.
 
-# The request level and the register fields and staging words that it holds enter the core
-# within a core period, so the held words settle before the synchronised request.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Scan shift is the exception. The tester drives clk and reg_clk from one source on the same
+# edges, so there they are timed as one clock, and the chain hops between them through the
+# lockup latches get setup and hold checks. Only the shift mode sets tester_clock.
+if {![info exists tester_clock]} {
+    set tester_clock 0
+}
 
-# The acknowledge level and the read data that it holds return within a register clock period.
-set_max_delay -ignore_clock_latency $reg_clk_period -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+if {!$tester_clock} {
+    # The request level and the register fields and staging words that it holds enter the
+    # core within a core period, so the held words settle before the synchronised request.
+    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+    # The acknowledge level and the read data that it holds return within a register clock
+    # period.
+    set_max_delay -ignore_clock_latency $reg_clk_period -from [get_clocks clk] -to [get_clocks reg_clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+} else {
+    # The D pin of every scan flop in a domain, which shift does not sample.
+    proc scan_data_pins {clock} {
+        set pins {}
+        foreach flop [all_registers -clock $clock -edge_triggered -cells] {
+            if {[string match SDFH* [get_property $flop ref_name]]} {
+                lappend pins {*}[get_pins -of_objects $flop -filter "lib_pin_name == D"]
+            }
+        }
+        return $pins
+    }
+
+    # Case analysis on scan_en turns off the two checks on D that the library conditions on SE,
+    # but SDFH also has an unconditional setup and hold check on D. Functional paths between the
+    # clocks therefore reach D with hold checks that shift never needs, since every flop takes
+    # SI. They keep setup as their bound and lose hold.
+    set_false_path -hold -from [get_clocks reg_clk] -to [scan_data_pins clk]
+    set_false_path -hold -from [get_clocks clk] -to [scan_data_pins reg_clk]
+
+    # The memories' enables, addresses and write data all come from flops that are shifting, so
+    # whatever a memory writes during shift is never used. The staging words from reg_clk keep
+    # setup at the memories' data pins as their bound and lose hold.
+    set_false_path -hold -from [get_clocks reg_clk] \
+        -to [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "lib_pin_name =~ wd_in*"]
+}
 
 # The MBIST_RUN level from the TAP reaches the core's synchroniser within a core period.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
