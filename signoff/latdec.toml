@@ -37,15 +37,16 @@ name = "fakeram7_128x64"
 model = ["tb/latdec_tb_pkg.sv", "tb/models/fakeram7_128x64.sv"]
 
 # SCAN OUTPUTS
-# A chain's last flop may be clocked by reg_clk while scan_out is timed against clk. The port
-# carries data only in shift, where the tester runs both clocks from one 100 MHz source. Chains
-# are stitched in placement order, so which registers end them follows the layout, and the
-# entry takes every register into a scan output.
+# Outside shift every scan output is timed against clk, so a chain that ends on a reg_clk flop
+# crosses there. Shift times that flop against reg_clk on the tester's one clock. The names are
+# the words whose flops end chains in this layout. Chains are stitched in placement order, so a
+# new layout may end them on other reg_clk flops, and this check then fails until the names follow.
 [[crossing]]
 scheme = "other"
-from = ["*"]
+from = ["u_reg_if.held_wdata*", "table_cdf_wdata*", "table_wt_wdata*"]
 to = ["scan_out*"]
-reason = "scan_out is read only in shift mode, where clk and reg_clk come from one tester clock"
+modes = ["func", "capture", "bist"]
+reason = "scan_out is read only in shift, where clk and reg_clk come from one tester clock and the path is timed"
 
 # TEST MODE RESETS
 # In shift and capture the reset ports drive the domain resets directly, past the chains.
