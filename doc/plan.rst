@@ -325,7 +325,7 @@ Clocks and resets
 clock       period                  relation
 =========== ======================= ==================================
 ``clk``     1.176 ns, 10 ns (shift) core
-``reg_clk`` 5 ns, 10 ns (shift)     asynchronous to ``clk``
+``reg_clk`` 5 ns, 10 ns (shift)     asynchronous to ``clk``, one tester clock with it in shift
 ``tck``     20 ns                   asynchronous to both
 =========== ======================= ==================================
 
@@ -388,7 +388,7 @@ Modes
    * - shift
      - 1
      - 1
-     - ``clk`` and ``reg_clk`` 100 MHz
+     - ``clk`` and ``reg_clk`` 100 MHz, from one tester source
    * - capture
      - 0
      - 1
@@ -474,10 +474,12 @@ Test
 The flow replaces every flop outside the TAP with an ``SDFH`` scan flop before
 placement and stitches 16 chains in placement order after global placement. The
 chains are within one flop of each other (619 or 620 flops at four lanes), and a
-``DLLx1`` lockup latch goes wherever a chain passes between ``clk`` and
-``reg_clk``. No chain ends on a synchronizer's first stage. ``SDFH`` has only an
-inverted output, so a chain of an odd number of flops returns its input inverted;
-the chain description that the flow writes gives each chain's polarity.
+``DLLx1`` lockup latch goes wherever a chain passes between ``clk`` and ``reg_clk``.
+In shift the tester runs both clocks from one source, so a hop through a lockup
+latch is timed for setup and hold like any path inside one clock. No chain ends on a
+synchronizer's first stage. ``SDFH`` has only an inverted output, so a chain of an
+odd number of flops returns its input inverted; the chain description that the flow
+writes gives each chain's polarity.
 
 MBIST runs March C- on all twelve memories at once, at the ``clk`` rate, over each
 memory's own depth. It is started through the TAP and its status is read there.
