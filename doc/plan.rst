@@ -325,7 +325,7 @@ Clocks and resets
 clock       period                  relation
 =========== ======================= ==================================
 ``clk``     1.176 ns, 10 ns (shift) core
-``reg_clk`` 5 ns, 10 ns (shift)     asynchronous to ``clk``
+``reg_clk`` 5 ns, 10 ns (shift)     asynchronous to ``clk``, one tester clock with it in shift
 ``tck``     20 ns                   asynchronous to both
 =========== ======================= ==================================
 
@@ -392,7 +392,7 @@ Modes
    * - shift
      - 1
      - 1
-     - ``clk`` and ``reg_clk`` 100 MHz
+     - ``clk`` and ``reg_clk`` 100 MHz, from one tester source
    * - capture
      - 0
      - 1
@@ -481,7 +481,8 @@ chains are within one flop of each other, and a ``DLLx1`` lockup latch goes
 wherever a chain passes between ``clk`` and ``reg_clk``. In run r08 (three lanes)
 the chains hold 566 or 567 flops, with four lockup latches in all. The counts
 follow the netlist and the placement, so they can move by a few flops from one run
-to the next. No chain ends on a synchronizer's first stage. ``SDFH`` has only an
+to the next. In shift the tester runs both clocks from one source, so a hop through a
+lockup latch is timed for setup and hold like any path inside one clock. No chain ends on a synchronizer's first stage. ``SDFH`` has only an
 inverted output, so a chain of an odd number of flops returns its input inverted.
 
 The scan description that goes with the netlist is written by
