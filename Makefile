@@ -82,7 +82,7 @@ endef
 run_openroad = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(SCRIPTS)/$(1).tcl
 
 .PHONY: all ci signoff synth floorplan-init floorplan macros pins taps pdn scan-swap global-place \
-	scan-stitch place check-floorplan ci-flow clean
+	scan-stitch place check-floorplan ci-flow ci-model ci-function ci-fourstate ci-early clean
 
 all: place
 
@@ -143,17 +143,30 @@ ci-flow: scan-stitch
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(SCAN_STITCH_OUT)
 
 # LANDING CHECK
-# The function checks, the model's self-test, the flow through global placement with its
-# floorplan and scan check, the early sign-off on that database, and the four-state reset.
+# The function checks run beside the flow, and the early sign-off beside the floorplan and
+# scan check. Global placement runs no faster on more than four threads, so each side gets
+# half of NUM_THREADS. -k lets every part finish and print its verdict; any failure fails ci.
 PYTHON ?= python3
 SIGNOFF ?= signoff
+CI_FLOW_THREADS ?= $(shell echo $$(( $(NUM_THREADS) > 1 ? $(NUM_THREADS) / 2 : 1 )))
+CI_FUNCTION_JOBS ?= $(shell echo $$(( $(NUM_THREADS) > 1 ? $(NUM_THREADS) - $(NUM_THREADS) / 2 : 1 )))
 
 ci:
+	@$(MAKE) --no-print-directory -k -j 4 --output-sync=target \
+	  ci-model ci-function ci-fourstate ci-flow ci-early \
+	  NUM_THREADS=$(CI_FLOW_THREADS) CI_FUNCTION_JOBS=$(CI_FUNCTION_JOBS)
+
+ci-model:
 	$(PYTHON) model/test_model.py
-	$(SIGNOFF) run signoff/latdec.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci-function
-	@$(MAKE) --no-print-directory ci-flow
-	$(SIGNOFF) run signoff/latdec.toml --early $(SCAN_STITCH_OUT) -j $(NUM_THREADS) --out build/signoff/ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/latdec.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
+
+ci-fourstate:
 	scripts/fourstate_reset.sh
+
+ci-early: scan-stitch
+	$(SIGNOFF) run signoff/latdec.toml --early $(SCAN_STITCH_OUT) -j $(NUM_THREADS) --out build/signoff/ci-early
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks. Either failing
