@@ -30,6 +30,48 @@ set before [cell_state]
 global_route -start_incremental
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# FAR-PIN SLEW
+# repair_design judges wires by its own estimate, so a net whose routed wire degrades the slew
+# only at its far loads escapes it (r09: 16 pins of one net at 0.340 ns against 0.32 at SS).
+# Pins over the limit less the slew margin on the extracted block get a buffer at their
+# centroid, driven from the original net.
+set slew_limit [expr {$::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set_max_transition $slew_limit [current_design]
+set report_file $reports/eco_far_slew.txt
+report_check_types -max_slew -violators -corner ss > $report_file
+set fh [open $report_file]
+set far_loads [dict create]
+while {[gets $fh line] >= 0} {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+close $fh
+
+set far_buffers 0
+dict for {net_name pins} $far_loads {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set x [expr {$x + [microns [lindex [$inst getLocation] 0]]}]
+    set y [expr {$y + [microns [lindex [$inst getLocation] 1]]}]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $net_name] -load_pins $pins \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+    -buffer_name eco_slew_$far_buffers -net_name eco_slew_net_$far_buffers
+  puts "far-pin slew: $count loads of $net_name on eco_slew_$far_buffers"
+  incr far_buffers
+}
+puts "far-pin slew: $far_buffers buffers"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

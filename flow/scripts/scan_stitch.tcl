@@ -58,8 +58,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # DOMAIN ORDER
 # Each chain takes the domain of its first flop first, then the other one,
-# so it changes clock at most once. A chain must not end on a synchronizer's
-# first stage, so such flops move ahead of the last ordinary flop.
+# so it changes clock at most once. No segment may end on a synchronizer's
+# first stage, since the last flop of a segment drives a scan output or a
+# lockup latch, so such flops move ahead of the segment's last ordinary flop.
 # The tie cell that held a scan output low, and the buffer that synthesis put after it, drive
 # nothing once the chain takes the port. They are removed, or the netlist would show a second
 # driver on a net named after the port.
@@ -119,17 +120,18 @@ foreach chain $chains {
   set order [dict keys $segments]
   set result ""
   foreach attempt [list $order [lreverse $order]] {
-    set last [dict get $segments [lindex $attempt end]]
-    set last [settle_end $last]
-    if {$last eq ""} {
-      continue
-    }
     set result {}
-    foreach clock [lrange $attempt 0 end-1] {
-      lappend result {*}[dict get $segments $clock]
+    foreach clock $attempt {
+      set segment [settle_end [dict get $segments $clock]]
+      if {$segment eq ""} {
+        set result ""
+        break
+      }
+      lappend result {*}$segment
     }
-    lappend result {*}$last
-    break
+    if {$result ne ""} {
+      break
+    }
   }
   if {$result eq ""} {
     error "a chain holds only synchronizer first stages at its end"
