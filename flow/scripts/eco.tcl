@@ -34,8 +34,8 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 # FAR-PIN SLEW
 # repair_design judges wires by its own estimate, so a net whose routed wire degrades the slew
 # only at its far loads escapes it (r09: 16 pins of one net at 0.340 ns against 0.32 at SS).
-# Pins over the limit less the slew margin on the extracted block get a buffer at their
-# centroid, driven from the original net.
+# Pins over the limit less the slew margin on the extracted block are driven from a buffer
+# halfway between their driver and their centroid, which halves the wire on either side.
 set slew_limit [expr {$::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set_max_transition $slew_limit [current_design]
 set report_file $reports/eco_far_slew.txt
@@ -59,13 +59,23 @@ dict for {net_name pins} $far_loads {
   set x 0.0
   set y 0.0
   foreach pin $pins {
-    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    set x [expr {$x + [microns [lindex [$inst getLocation] 0]]}]
-    set y [expr {$y + [microns [lindex [$inst getLocation] 1]]}]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
   }
   set count [llength $pins]
-  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $net_name] -load_pins $pins \
-    -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  set net [get_nets $net_name]
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+      set x [expr {($x + $driver_x) / 2.0}]
+      set y [expr {($y + $driver_y) / 2.0}]
+    }
+  }
+  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net -load_pins $pins \
+    -location [list [microns $x] [microns $y]] \
     -buffer_name eco_slew_$far_buffers -net_name eco_slew_net_$far_buffers
   puts "far-pin slew: $count loads of $net_name on eco_slew_$far_buffers"
   incr far_buffers
