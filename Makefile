@@ -172,8 +172,9 @@ ci-early: scan-stitch
 # The whole sign-off run on the final layout, then the project's own checks. Either failing
 # fails the target; a miss that signoff/pending lists leaves it open instead. The supply feed
 # points are drawn again from the grid that this build made. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars. The hand-off views are
-# built apart, by make handoff.
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars, comparing the figures
+# with that file, so the two go in runs of their own. The hand-off views are built apart, by
+# make handoff.
 signoff: gds power-sources
 	@status=0; \
 	$(SIGNOFF) run signoff/latdec.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \

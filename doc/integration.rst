@@ -13,9 +13,10 @@ signed-off run will replace those of r08.
 Hand-off views
 --------------
 
-``make signoff`` builds the block from the RTL to GDS, writes the views, and runs
-the whole sign-off and the project's own checks. ``make handoff`` writes the set
-below into ``build/flow/handoff``, together with a manifest that lists every file.
+``make signoff`` builds the block from the RTL to GDS and runs the whole sign-off
+and the project's own checks. ``make handoff RUN=name`` then writes the set below
+into ``build/flow/handoff``, together with a manifest that gives every file's size
+and SHA-256, the commit and the run.
 
 =========================== ======================================================
 view                        contents

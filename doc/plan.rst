@@ -565,7 +565,11 @@ the global routes' guides before it writes ``final.odb``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d6ba4e5``, the last change that the placed timing
+The RTL was frozen at commit ``d6ba4e5``, the last change that the placed timing
 called for. Coverage runs in the landing check from then on. A later RTL change
 needs a reason from a report, a review or a failing test, and the run records say
-which.
+which. One change has followed, at ``09b1d12``: the register-port reset clears the
+staging words as it ends (a failing bench run), and the bitstream skid words load
+whenever the skid is empty (r08's worst setup path). Since the freeze the outline is
+fixed by the flow's settings, so a new synthesis moves the utilization and not the
+die.
