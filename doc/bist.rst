@@ -198,10 +198,9 @@ What was run
   again. ``test=mbist_fault`` plants a
   stuck bit at one address of each memory in turn, checks the reading in the
   table above, and ends with a run that reads 0x0001.
-* The sign-off run r08 ran ``test=tap``, ``test=mbist`` and ``test=mbist_fault`` on
-  the synthesized and on the final netlist, and all passed. The cycle counts above
-  were not taken on the netlists. ``jtag_tap``, ``mbist`` and the memory wrappers
-  are unchanged since the RTL freeze, so r08 was built from the same logic.
+* The sign-off run r10 ran ``test=tap``, ``test=mbist`` and ``test=mbist_fault``,
+  which share one bench run, on the synthesized and on the final netlist, and all
+  passed. The cycle counts above were not taken on the netlists.
 * The stuck bits are planted in the testbench's models of the memories. No other
   fault type was simulated, and the memories' timing at 850 MHz rests on their
   typical views only, so the self-test's own paths through the memories are

@@ -152,8 +152,7 @@ Open points
   ``LANES``, so the four- and five-lane figures come from the unit benches
   (``tb/unit/run_sched.sh`` gives 4096 and 3280 cycles a tile, and
   ``tb/unit/run_lane.sh`` checks every symbol at three, four and five lanes).
-* R6, R7 and R8 hold in the sign-off run that passed (r08 in the run table): ``tdo``
-  meets setup and hold in every mode and corner, global route has no overflow, and
-  ``ir`` reads 1.55% on VDD and 1.45% on VSS against 2.4% with the bump array as
-  sources. The first routed run had missed R8 at 3.92%, with M8 and M9 straps every
+* R6, R7 and R8 hold in the sign-off run r10 (see the run table): ``tdo`` meets
+  setup and hold in every mode and corner, global route has no overflow, and ``ir``
+  reads 1.56% on VDD and 1.45% on VSS against 2.4% with the bump array as sources. The first routed run had missed R8 at 3.92%, with M8 and M9 straps every
   21.6 um; they now come every 5.4 um.

@@ -5,10 +5,8 @@ Latent entropy decoder: integration notes
 inside and no hierarchy to be timed apart. The chip sees the ports of the
 interface notes (*Latent entropy decoder: interface*), three asynchronous clocks,
 one reset for each clock, a JTAG TAP that starts the memory self-test, and the
-scan chains. The figures here are from run r08, the latest signed-off run in the run
-table, unless a figure names another source. The RTL has changed since r08 in the
-register-port reset and in the bitstream skid buffer, so the views of the next
-signed-off run will replace those of r08.
+scan chains. The figures here are from run r10 in the run table, the build that
+the hand-off views come from, unless a figure names another source.
 
 Hand-off views
 --------------
@@ -49,18 +47,18 @@ Clocks
 between them is inside the block. Each has its own tree. The memory clock pins hang
 on the register tree of ``clk`` (see the plan, *Clocking*), so the insertion delay
 of ``clk`` below includes them. These are the largest insertion delays from the
-clock port to any clock pin in ``func``, measured on r08 by
+clock port to any clock pin in ``func``, measured on r10 by
 ``scripts/check_clock.tcl``.
 
 =========== ======== ======== ========
 clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     324.0    270.0    245.1
-``reg_clk`` 194.8    147.5    123.0
-``tck``     77.7     58.2     47.6
+``clk``     309.7    252.8    224.9
+``reg_clk`` 210.6    155.5    127.6
+``tck``     77.7     58.3     47.9
 =========== ======== ======== ========
 
-In ``shift`` the same check gives 321.7, 254.7 and 223.0 ps for ``clk``. The
+In ``shift`` the same check gives the same figures, since both modes use one tree. The
 ``clk`` row is the one to balance against on the chip's tree. ``reg_clk`` and
 ``tck`` need no balancing with ``clk``.
 
@@ -93,18 +91,18 @@ ports                            clock       budget
 
 In ``shift`` every port gets half a period of its clock. The clock periods are
 those of the plan (*Clocks and resets*, *Modes*). Every budget was met in every
-mode and corner of r08.
+mode and corner of r10.
 
-The means, computed for these notes on the r08 layout with the hand-off SPEF of
-each corner, the ``func`` constraints and the mean that the SDC's
-``at_mean_arrival`` uses, are:
+The means, computed for these notes on the r10 layout with its own extraction at
+each corner, one corner a session, the ``func`` constraints and the
+``mean_clock_arrival`` procedure that the SDC's ``at_mean_arrival`` uses, are:
 
 =========== ======== ======== ========
 clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     251.9    200.5    174.2
-``reg_clk`` 173.3    132.1    110.6
-``tck``     61.2     46.4     38.4
+``clk``     240.8    191.7    166.5
+``reg_clk`` 168.8    128.6    107.4
+``tck``     60.5     46.2     38.5
 =========== ======== ======== ========
 
 The Liberty models carry the block's own clock insertion, so a top-level timing run
@@ -119,8 +117,8 @@ its own clocks, and the chip only has to hold each one low for its minimum lengt
 The minimum lengths, what each reset does alone and the edges after it at which
 the stream and register ports accept transfers again are given in the plan,
 *Clocks and resets*. Note that the minimum length of ``reg_rst_n`` is counted in
-``clk`` cycles as well as in ``reg_clk`` cycles, whichever is longer, since the
-register-port change that followed r08.
+``clk`` cycles as well as in ``reg_clk`` cycles, whichever is longer, so a core
+clock slower than ``reg_clk`` lengthens it.
 
 * In ``shift`` and ``capture`` the reset ports drive the resets of their domains
   directly, so the tester controls them.
@@ -133,12 +131,12 @@ Power and supply
 ----------------
 
 At the workload of ``test=workload`` (eight tiles back to back, ``func``, TT) the
-block draws 77.3 mW in r08. This is an estimate, because the memories have typical
+block draws 77.4 mW in r10. This is an estimate, because the memories have typical
 views only and their power is a fixed figure for each macro.
 
 The grid is fed from the bump array of the plan (*Power grid and IR drop*), and
 the block's IR drop holds only for that pattern over the block. The supply pins in
-the LEF are the M9 straps of VDD and VSS. In r08 the array is placed as follows:
+the LEF are the M9 straps of VDD and VSS. In r10 the array is placed as follows:
 
 * 5 x 4 sites, centred on the die, at x = 24.2 + 50i um (i = 0 to 4) and
   y = 9.2 + 50j um (j = 0 to 3) from the die's lower-left corner.
@@ -151,9 +149,9 @@ the LEF are the M9 straps of VDD and VSS. In r08 the array is placed as follows:
 bumps elsewhere over the block the IR check must be run again with the chip's own
 sources.
 
-The static drop in r08 is 1.55% on VDD (10.9 mV, at ``u_grp_mem[1]``) and 1.45% on
+The static drop in r10 is 1.56% on VDD (10.9 mV, at ``u_grp_mem[1]``) and 1.45% on
 VSS (10.1 mV, at ``u_grp_mem[3]``), with ideal supplies at the feed points and
-77.3 mW of load. It rests on the same memory estimates. The drop of the package
+77.4 mW of load. It rests on the same memory estimates. The drop of the package
 and of the chip's grid up to the bumps adds to the block's own, so the chip's IR
 budget must leave the block its share.
 
@@ -178,7 +176,7 @@ mode        ``scan_en`` ``test_mode`` use
 =========== =========== ============= ===============================================
 
 ``tck`` and the TAP are outside the chains and work in every mode. Chain ``i`` runs
-from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths of r08, the lockup
+from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths of r10, the lockup
 latches and the inverting scan flops are described in the plan, *Test*, and the
 chain description of each build gives every chain's order and polarity. Chains
 are stitched in placement order, so the flops that end them, and with the lengths
@@ -187,21 +185,21 @@ their polarity, can change from one build to the next.
 Known weak points
 -----------------
 
-* Margins are thin in r08. Setup slack is +5.3 ps at SS on a bitstream input
-  path (``bs_tvalid`` to a ``bs_front`` skid register), and hold slack +7.5 ps at
-  FF on the feature memories' write data. Because the setup path starts at a port,
-  a bitstream input that misses its budget by a few picoseconds fails. The RTL
-  after r08 changes the skid buffer on that path.
+* The margins are small. In r10 setup slack is +12.9 ps at SS, inside lane 1's
+  rANS stage, and hold slack +15.6 ps at FF, on a scan hop. The ECO stage routes the
+  whole block again, and slack moved by a few picoseconds between the flow's
+  estimate and sign-off.
 * The memories have typical views only, so every path through a memory, the power
   and the IR drop are estimates. No SS or FF view of the memories exists to check
   them against.
-* The GDS holds the memories as empty cells. Sign-off in r08 checked DRC and LVS
+* The GDS holds the memories as empty cells. Sign-off in r10 checked DRC and LVS
   with the memories taken as their LEF pins, and the kit has no LVS deck, so the
   metal was traced to the cells' pins and no device was extracted. The DRC deck
   ran on 85 of the die's 425 windows.
-* In r08, a ``reg_rst_n`` pulse that meets a CDF row commit in flight can write an
-  all-zero row when ``clk`` is slowed to 2.5 ns. At the specified period the write
-  landed first in every case tried. The RTL after r08 changes the register-port
-  reset for this case, and no signed-off run includes that change yet.
+* The minimum length of ``reg_rst_n`` grows with the core period (6 ``clk``
+  cycles), so a chip that slows ``clk`` must hold the register-port reset longer.
+* Chains are stitched in placement order, so the registers that end them can
+  change with a new layout. Sign-off's crossing entry for ``scan_out`` names the
+  ``reg_clk`` words that end chains in r10.
 * Four mutants of the sign-off draw survive every bench run. The reasons are in
   *Design review*, *Open points*.

@@ -478,7 +478,7 @@ Test
 The flow replaces every flop outside the TAP with an ``SDFH`` scan flop before
 placement and stitches 16 chains in placement order after global placement. The
 chains are within one flop of each other, and a ``DLLx1`` lockup latch goes
-wherever a chain passes between ``clk`` and ``reg_clk``. In run r08 (three lanes)
+wherever a chain passes between ``clk`` and ``reg_clk``. In run r10 (three lanes)
 the chains hold 566 or 567 flops, with four lockup latches in all. The counts
 follow the netlist and the placement, so they can move by a few flops from one run
 to the next. In shift the tester runs both clocks from one source, so a hop through a
