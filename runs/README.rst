@@ -7,7 +7,8 @@ One row a run that decided something. Timing is setup at SS (0.63 V, 100 C) in
 setup and hold slack over every mode and corner, and the router's DRC count. Hold,
 overflow and DRC are given once the stage that measures them has run. Area is
 standard-cell area without taps. The record column names the run record (*r01:
-lanes from the first synthesis* and so on).
+lanes from the first synthesis* and so on). r09 and r10 were built from a fresh clone
+into an empty build folder.
 
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
 run  commit  LANES stage reached    WNS ns TNS ns hold ns overflow DRC area um2 cells  record
@@ -21,4 +22,6 @@ r05  d6ba4e5 3     placement        -0.032 -0.121 n/a     not run  n/a 8196     
 r06  269c4b6 3     routed, sign-off +0.002 0.000  +0.003  0        2   8736     63,664 r03
 r07  f433e26 3     routed, sign-off +0.010 0.000  -0.004  0        0   8845     64,880 r04
 r08  5e8c6ae 3     ECO, sign-off    +0.005 0.000  +0.007  0        0   8870     65,198 r05
+r09  b799dd9 3     sign-off FAIL    +0.011 0.000  +0.011  0        0   9285     70,611 r06
+r10  c38c893 3     release PASS     +0.013 0.000  +0.016  0        0   9348     71,007 r06
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
