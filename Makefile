@@ -82,7 +82,7 @@ endef
 run_openroad = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(SCRIPTS)/$(1).tcl
 
 .PHONY: all ci signoff synth floorplan-init floorplan macros pins taps pdn scan-swap global-place \
-	scan-stitch place check-floorplan ci-flow ci-model ci-function ci-fourstate ci-early clean
+	scan-stitch place check-floorplan block-power ci-flow ci-model ci-function ci-fourstate ci-early clean
 
 all: place
 
@@ -180,6 +180,12 @@ signoff: gds power-sources
 	$(SIGNOFF) run signoff/latdec.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	FLOW_DIR=$(FLOW_DIR) FINAL_ODB=$(FINAL_ODB) scripts/own_checks.sh || status=1; \
 	exit $$status
+
+# Power with the specification's memory figures in place of sign-off's memory estimate.
+SIGNOFF_OUT ?= build/signoff/latdec
+
+block-power:
+	$(PYTHON) scripts/block_power.py $(SIGNOFF_OUT)
 
 clean:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.txt $(FLOW_DIR)/*.constr \
