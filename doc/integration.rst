@@ -131,8 +131,25 @@ Power and supply
 ----------------
 
 At the workload of ``test=workload`` (eight tiles back to back, ``func``, TT) the
-block draws 77.4 mW in r10. This is an estimate, because the memories have typical
-views only and their power is a fixed figure for each macro.
+block draws 48.3 mW in r10, with the memories at the specification's figures of
+3 mW for a 256x128 or 64x256 and 1.5 mW for a 128x64. The logic's part comes from
+sign-off's per-instance power report. Sign-off's own figure (``power_mw``) for the
+same run is 77.4 mW, because it adds each memory's specification figure to the
+power of the memory's Liberty view, and the kit's placeholder views already give
+29.1 mW for the twelve memories. Both figures are estimates, because the memories
+have typical views only.
+
+=============================== ============= =======================
+r10, workload, TT               specification sign-off ``power_mw``
+=============================== ============= =======================
+logic                           18.3 mW       18.3 mW
+memories, Liberty views         not counted   29.1 mW
+memories, 3 or 1.5 mW each      30.0 mW       30.0 mW
+block                           48.3 mW       77.4 mW
+=============================== ============= =======================
+
+``make block-power`` derives these parts from a sign-off run and fails when they
+do not add up to sign-off's figures.
 
 The grid is fed from the bump array of the plan (*Power grid and IR drop*), and
 the block's IR drop holds only for that pattern over the block. The supply pins in
@@ -151,7 +168,9 @@ sources.
 
 The static drop in r10 is 1.56% on VDD (10.9 mV, at ``u_grp_mem[1]``) and 1.45% on
 VSS (10.1 mV, at ``u_grp_mem[3]``), with ideal supplies at the feed points and
-77.4 mW of load. It rests on the same memory estimates. The drop of the package
+sign-off's 77.4 mW of load, against 2.4%. That load is larger than the 48.3 mW of
+the specification's figures, so the check is stricter than the specification asks.
+It rests on the same memory estimates. The drop of the package
 and of the chip's grid up to the bumps adds to the block's own, so the chip's IR
 budget must leave the block its share.
 

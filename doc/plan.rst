@@ -469,8 +469,19 @@ um wide every 5.4 um for each rail. Straps every 21.6 um dropped 3.9%, most of i
 on those two layers between a bump and the group memories on the east edge. Each
 bump feeds every strap of its rail under a 16 um pad. The specification's 3% of drop holds at 1.25 times
 the power of sustained decode. Static drop is linear in the current, so the
-sign-off check holds the workload's own power to 2.4%. The memories add 3 mW each
-for a 256x128 or 64x256 and 1.5 mW for a 128x64, 25.5 mW at three lanes.
+sign-off check holds the workload's own power to 2.4%. The memories count 3 mW each
+for a 256x128 or 64x256 and 1.5 mW for a 128x64, 30 mW for the twelve memories at
+three lanes. In r10 the logic draws 18.3 mW at the workload (TT), so the block
+draws 48.3 mW.
+
+Sign-off's ``power_mw`` is larger, 77.4 mW in r10, because it adds each memory's
+figure (``macro_mw`` in ``signoff/latdec.limits.toml``) to the power of the memory's
+Liberty view, and the kit's placeholder views give 29.1 mW for the twelve. The
+``ir`` check loads the grid with ``power_mw`` and holds it to 2.4%. Every instance
+then draws at least its share of the 48.3 mW, and static drop never falls when a
+load current rises, so the check is stricter than the specification. We keep it
+that way. ``scripts/block_power.py`` splits ``power_mw`` into these parts for any
+sign-off run.
 
 Test
 ----

@@ -25,3 +25,10 @@ r08  5e8c6ae 3     ECO, sign-off    +0.005 0.000  +0.007  0        0   8870     
 r09  b799dd9 3     sign-off FAIL    +0.011 0.000  +0.011  0        0   9285     70,611 r06
 r10  c38c893 3     release PASS     +0.013 0.000  +0.016  0        0   9348     71,007 r06
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
+
+Power is not in the table. At the workload of r10, sign-off's ``power_mw`` is
+77.4 mW, and the block draws 48.3 mW with the memories at the specification's
+figures (18.3 mW of logic and 30.0 mW of memories). ``power_mw`` counts each
+memory twice, once by its placeholder Liberty view (29.1 mW for the twelve) and
+once by its figure, and it is the load of the ``ir`` check.
+``scripts/block_power.py`` gives the parts for a sign-off run.

@@ -168,13 +168,17 @@ setup slack, SS                +5.3 ps        +12.9 ps
 hold slack, FF                 +7.5 ps        +15.6 ps
 worst slew, SS                 0.289 ns       0.301 ns
 IR drop VDD / VSS              1.55 / 1.45%   1.56 / 1.45%
-power at the workload (TT)     77.3 mW        77.4 mW
+``power_mw``, workload (TT)    77.3 mW        77.4 mW
 cells after the ECO            65,198         71,007
 cell area                      8870 um2       9348 um2
 die                            41,841 um2     41,841 um2
 global route overflow          0              0
 router markers after the ECO   0              0
 ============================== ============== ==============
+
+``power_mw`` counts each memory by its Liberty view and by the specification's
+figure. With the figures alone the block draws 48.3 mW in r10 (18.3 mW of logic,
+from ``scripts/block_power.py`` on the record run).
 
 The own checks gave the insertion delay of ``clk`` as 309.7 ps at SS, 252.8 at TT
 and 224.9 at FF (350 allowed), SLVT at 4.2% of 71,007 cells, and 16 chains of 566
