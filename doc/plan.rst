@@ -405,12 +405,22 @@ Modes
 Floorplan
 ---------
 
-The core is sized at synthesis so that standard cells and macros fill 52% of it.
-At three lanes synthesis gives 7,488 um2 of cells and the twelve memories take
-13,135 um2, so the core needs 39,660 um2. A 3:2 outline on the row and track grid
-gives a core of 243.9 x 164.2 um, and the die adds a 2.16 um margin on each side
-(248.2 x 168.5 um). The floorplan script reads the area from the synthesis report,
-so the outline follows the netlist.
+The outline is fixed by the flow's settings. ``FLOORPLAN_CORE_WIDTH`` and
+``FLOORPLAN_CORE_HEIGHT`` give a core of 244.026 x 164.160 um, and
+``FLOORPLAN_MARGIN`` adds 2.16 um on each side, so the die is 248.346 x
+168.480 um (41,841 um2, against the goal of at most 41,842 um2). The width is a
+whole number of sites (0.054 um). The height is a whole number of 2.16 um steps, a
+multiple of both the row height (0.27 um) and the M4 track pitch (0.048 um), so
+that memories flush with the north and south edges keep their pins on track. The
+floorplan script stops on a size off these steps.
+
+Up to r08 the floorplan script sized the core from the synthesis area, so that
+standard cells and memories filled 52% of it in a 3:2 outline. From r09 on it takes
+r08's core from the settings, and a new synthesis moves the utilization but not
+the die. The floorplan check holds die and core to the settings within 0.5 nm, and
+the utilization at the floorplan to 52% within one point
+(``CHECK_UTILIZATION_TOLERANCE``). In r10 synthesis gave 7,512 um2 of cells and the
+twelve memories take 13,135 um2, which fill 51.5% of the 40,059 um2 core.
 
 Memories are placed unrotated or mirrored only (R0, MX, MY, R180), because the
 kit's transistors have one gate direction. Every signal pin of a memory is on its
@@ -581,6 +591,5 @@ called for. Coverage runs in the landing check from then on. A later RTL change
 needs a reason from a report, a review or a failing test, and the run records say
 which. One change has followed, at ``09b1d12``: the register-port reset clears the
 staging words as it ends (a failing bench run), and the bitstream skid words load
-whenever the skid is empty (r08's worst setup path). Since the freeze the outline is
-fixed by the flow's settings, so a new synthesis moves the utilization and not the
-die.
+whenever the skid is empty (r08's worst setup path). The outline has been fixed by
+the flow's settings since r09 (*Floorplan*).
