@@ -82,7 +82,8 @@ endef
 run_openroad = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(SCRIPTS)/$(1).tcl
 
 .PHONY: all ci signoff synth floorplan-init floorplan macros pins taps pdn scan-swap global-place \
-	scan-stitch place check-floorplan ci-flow ci-model ci-function ci-fourstate ci-early clean
+	scan-stitch place check-floorplan ci-flow ci-model ci-function ci-fourstate ci-early \
+	clock-gating-table clean
 
 all: place
 
@@ -180,6 +181,16 @@ signoff: gds power-sources
 	$(SIGNOFF) run signoff/latdec.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	FLOW_DIR=$(FLOW_DIR) FINAL_ODB=$(FINAL_ODB) scripts/own_checks.sh || status=1; \
 	exit $$status
+
+# CLOCK GATING TABLE
+# Load share and flop internal power of every RTL register in the workload run, from a
+# run's register list and sign-off power report, as in
+# make clock-gating-table RUN=r10 REGISTERS=<synth_registers.txt> POWER=<instances.tsv>
+clock-gating-table:
+	@test -n "$(RUN)" && test -n "$(REGISTERS)" && test -n "$(POWER)" || \
+	  { echo "clock-gating-table: give RUN, REGISTERS and POWER"; exit 1; }
+	$(PYTHON) scripts/clock_gating_table.py --run $(RUN) --registers $(REGISTERS) --power $(POWER) \
+	  --work build/clock_gating --out runs/clock_gating_$(RUN).rst
 
 clean:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.txt $(FLOW_DIR)/*.constr \
