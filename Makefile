@@ -52,7 +52,7 @@ KEY_macros = $(call stage_key,$(SCRIPTS)/macro_place.tcl $(COMMON_SCRIPTS) $(FLO
 KEY_pins = $(call stage_key,$(SCRIPTS)/pin_place.tcl $(COMMON_SCRIPTS) $(MACROS_OUT),$(call settings,PINS_%))
 KEY_taps = $(call stage_key,$(SCRIPTS)/tapcell.tcl $(COMMON_SCRIPTS) $(PINS_OUT),$(call settings,TAP_%))
 KEY_pdn = $(call stage_key,$(SCRIPTS)/pdn.tcl $(COMMON_SCRIPTS) $(TAPS_OUT),$(call settings,PDN_%))
-KEY_scan_swap = $(call stage_key,$(SCRIPTS)/scan_swap.tcl $(COMMON_SCRIPTS) $(PDN_OUT) $(FLOW_DIR)/synth_registers.txt,$(call settings,SCAN_%))
+KEY_scan_swap = $(call stage_key,$(SCRIPTS)/scan_swap.tcl $(COMMON_SCRIPTS) $(PDN_OUT) $(FLOW_DIR)/synth_registers.txt,$(filter-out SCAN_ORDER_FILE=%,$(call settings,SCAN_%)))
 KEY_global_place = $(call stage_key,$(SCRIPTS)/global_place.tcl $(COMMON_SCRIPTS) $(SCAN_SWAP_OUT) $(FUNC_SDC) $(SDC_FILES),$(call settings,GPL_%))
 KEY_scan_stitch = $(call stage_key,$(SCRIPTS)/scan_stitch.tcl $(COMMON_SCRIPTS) $(GPL_OUT) $(FLOW_DIR)/synth_registers.txt,$(call settings,SCAN_%))
 KEY_place_report = $(call stage_key,$(SCRIPTS)/place_report.tcl $(COMMON_SCRIPTS) $(DPL_OUT) $(FUNC_SDC) $(SDC_FILES),$(call settings,DPL_REPORT_%))
