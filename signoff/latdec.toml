@@ -37,16 +37,7 @@ name = "fakeram7_128x64"
 model = ["tb/latdec_tb_pkg.sv", "tb/models/fakeram7_128x64.sv"]
 
 # SCAN OUTPUTS
-# Outside shift every scan output is timed against clk, so a chain that ends on a reg_clk flop
-# crosses there. Shift times that flop against reg_clk on the tester's one clock. The names are
-# the words whose flops end chains in this layout. Chains are stitched in placement order, so a
-# new layout may end them on other reg_clk flops, and this check then fails until the names follow.
-[[crossing]]
-scheme = "other"
-from = ["u_reg_if.held_wdata*", "table_cdf_wdata*", "table_wt_wdata*"]
-to = ["scan_out*"]
-modes = ["func", "capture", "bist"]
-reason = "scan_out is read only in shift, where clk and reg_clk come from one tester clock and the path is timed"
+# The stitcher ends every chain on a clk flop, so scan_out needs no crossing entry.
 
 # TEST MODE RESETS
 # In shift and capture the reset ports drive the domain resets directly, past the chains.
