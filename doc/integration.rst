@@ -178,9 +178,11 @@ mode        ``scan_en`` ``test_mode`` use
 ``tck`` and the TAP are outside the chains and work in every mode. Chain ``i`` runs
 from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths of r10, the lockup
 latches and the inverting scan flops are described in the plan, *Test*, and the
-chain description of each build gives every chain's order and polarity. Chains
-are stitched in placement order, so the flops that end them, and with the lengths
-their polarity, can change from one build to the next.
+chain description of each build gives every chain's order and polarity. The flow
+ends every chain on a ``clk`` flop, and a chain that holds ``reg_clk`` flops shifts
+them first. r10 predates this rule, as noted under *Known weak points*. The order
+follows the placement, so the lengths, and with them the polarity, can change from
+one build to the next.
 
 Known weak points
 -----------------
@@ -198,8 +200,9 @@ Known weak points
   ran on 85 of the die's 425 windows.
 * The minimum length of ``reg_rst_n`` grows with the core period (6 ``clk``
   cycles), so a chip that slows ``clk`` must hold the register-port reset longer.
-* Chains are stitched in placement order, so the registers that end them can
-  change with a new layout. Sign-off's crossing entry for ``scan_out`` names the
-  ``reg_clk`` words that end chains in r10.
+* The r10 layout was stitched before chains were held to ``clk`` ends, and its
+  chains 0, 1 and 15 end on ``reg_clk`` flops. Its sign-off took those scan outputs
+  with a crossing entry that the configuration no longer holds, so ``crossings``
+  fails on the r10 layout under the current configuration.
 * Four mutants of the sign-off draw survive every bench run. The reasons are in
   *Design review*, *Open points*.

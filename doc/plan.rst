@@ -476,14 +476,44 @@ Test
 ----
 
 The flow replaces every flop outside the TAP with an ``SDFH`` scan flop before
-placement and stitches 16 chains in placement order after global placement. The
-chains are within one flop of each other, and a ``DLLx1`` lockup latch goes
-wherever a chain passes between ``clk`` and ``reg_clk``. In run r10 (three lanes)
-the chains hold 566 or 567 flops, with four lockup latches in all. The counts
-follow the netlist and the placement, so they can move by a few flops from one run
-to the next. In shift the tester runs both clocks from one source, so a hop through a
-lockup latch is timed for setup and hold like any path inside one clock. No chain ends on a synchronizer's first stage. ``SDFH`` has only an
+placement and stitches 16 chains after global placement. The stitcher follows a
+serpentine over 5 um bands and cuts it into chains within one flop of each other.
+A chain that holds ``reg_clk`` flops shifts them first and then passes a ``DLLx1``
+lockup latch into its ``clk`` flops, because outside shift ``scan_out`` is timed
+against ``clk``. A chain therefore changes clock at most once and always ends on a
+``clk`` flop. No segment ends on a synchronizer's first stage, since the last flop
+of a segment drives the lockup latch or ``scan_out``. A chain that would lack a
+suitable flop trades one with its neighbour, so the lengths stay as cut. In shift
+the tester runs both clocks from one source, so a hop through a lockup latch is
+timed for setup and hold like any path inside one clock. ``SDFH`` has only an
 inverted output, so a chain of an odd number of flops returns its input inverted.
+
+Within a chain, the flops of one clock-gate branch are kept together. A branch is
+the ``ICGx1`` whose output reaches the clock pin through buffers and inverters, or
+the clock port for an ungated flop. A hop between two branches is exposed to the
+skew between their insertion delays, so it is more likely to need hold buffers
+than a hop inside one branch. The stitcher checks its final order against the rules above
+(chain ends, lengths within ``SCAN_LENGTH_TOLERANCE``, a lockup latch at each clock
+change and nowhere else, segment ends, every scan flop on one chain) and stops the
+flow on any break.
+
+On the global placement of r10 the orders compare as follows. Wire is summed
+from flop centre to flop centre.
+
+======================== ============ ==================== ================ ==========
+order                    within a     between branches     between clocks   wire (um)
+                         branch
+======================== ============ ==================== ================ ==========
+r10, 20 um bands         6,771        2,278                4                53,404
+branches, 20 um bands    8,966        83                   4                48,630
+branches, 5 um bands     8,969        80                   4                24,787
+======================== ============ ==================== ================ ==========
+
+In r10 the chains hold 566 or 567 flops with four lockup latches in all, and the
+new order keeps these figures on the same placement. The counts follow the
+netlist and the placement, so they can move by a few flops from one run to the
+next. r10 was stitched before chains were held to ``clk`` ends, and its chains 0,
+1 and 15 end on ``reg_clk`` flops.
 
 The scan description that goes with the netlist is written by
 ``scripts/scan_description.tcl``, which traces each chain in the final database
