@@ -99,6 +99,66 @@ Second review
      - Exact sums, each in 19 bits, floors as arithmetic right shifts, then the clamps, as *Parameter estimation* in the plan gives them.
      - ``q`` and ``mu`` of every symbol against the model in ``tb/unit/run_lane.sh`` at three, four and five lanes; every latent against the model in every bench run; sums near their full range are not reached (see *Open points*)
 
+Clock gating review
+-------------------
+
+The plan's *Clock gating* section was reviewed before the RTL change, against the
+requirements and the plan alone, for failures at mode changes and against the
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - medium
+     - The section dropped the enable multiplexer of every gated register. ``lat_store``'s open word fills one byte per symbol, so a write of byte 1 under one gate would also load byte 0 with the wrong value.
+     - The open words keep their per-byte selects under the gated clock, as the written bits keep their per-bit set. The plan says so.
+     - every latent word against the model in every bench run
+   * - G2
+     - medium
+     - ``bist_active`` does not stop ``lat_pack``. A self-test started while a group drains would load the output buffer from the memories under test and send March data to ``lat_*``.
+     - None in the RTL, since the gate does not change this. The plan now gives the self-test's conditions (decoder stopped, ``STATUS.BUSY`` at 0), which the memory self-test description already required.
+     - not exercised: every self-test run of the bench starts with the decoder stopped
+   * - G3
+     - medium
+     - The workload run spends about 39% of its ``clk`` cycles between tiles. The load shares and power figures are run averages, and the logic draws about 1.6 times its average while it decodes, so the plan's claim that the ``ir`` check is stricter than the specification everywhere does not hold for the logic's rows.
+     - The plan, integration notes and README state which figure is which and list the logic's drop at 1.25 times sustained decode as not run. The gating rule is kept on run averages, which rank the registers the same way.
+     - open: no IR run at the specification's load
+   * - G4
+     - low
+     - The section's rule (under half the cycles, at least 32 flops) would gate a lane context register that loads in 30% of cycles, yet the section left those registers ungated without a reason.
+     - The rule is restated (under half the cycles and at least 20 uW of idle internal power). Lane context registers are gated in every lane. The queue's context words (61.8%) and ``reg_if``'s read data stay ungated, with reasons.
+     - the gated list in the plan against the clock-gating table of r10
+   * - G5
+     - low
+     - The 20 uW bar for registers under 32 flops disagreed with the table's own figure of about 1 uW a flop.
+     - The bar is now stated in power (20 uW of idle internal power, about 20 flops).
+     - as G4
+   * - G6
+     - low
+     - The section said most flops hold rarely written words and gave no total. The gated registers are 4,070 of 9,155 flops, and ``q_w`` loads in 23% of cycles.
+     - The section gives the totals and the load of each register.
+     - as G4
+   * - G7
+     - low
+     - The section cited the clock-gating table by its file name.
+     - It cites the run record by its title.
+     - not applicable
+
+The review also noted that capture needs ``scan_en`` low ahead of the capture
+pulse, which no mode times. The plan now states that the tester lowers it at least
+one shift period before. It found no fault with the gates' glitch behaviour, the
+enable setup budget at the slow corner (about 1,020 ps for the enable path), hold
+on the enables at the fast corner, the reset entry and exit cycle by cycle, or the
+chain rules. The insertion limit through the gates could not be checked from the
+plan and is measured in the run record.
+
 Open points
 -----------
 

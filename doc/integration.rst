@@ -169,8 +169,10 @@ sources.
 The static drop in r10 is 1.56% on VDD (10.9 mV, at ``u_grp_mem[1]``) and 1.45% on
 VSS (10.1 mV, at ``u_grp_mem[3]``), with ideal supplies at the feed points and
 sign-off's 77.4 mW of load, against 2.4%. That load is larger than the 48.3 mW of
-the specification's figures, so the check is stricter than the specification asks.
-It rests on the same memory estimates. The drop of the package
+the specification's figures, but the extra part sits at the memories. The workload
+run spends about 39% of its cycles between tiles, so the logic draws about 1.6 times
+its run average while it decodes, and the drop in the logic's rows at 1.25 times
+sustained decode has not been run. It rests on the same memory estimates. The drop of the package
 and of the chip's grid up to the bumps adds to the block's own, so the chip's IR
 budget must leave the block its share.
 

@@ -468,6 +468,137 @@ Every clock gate is an ``ICGx1`` cell whose test enable is ``scan_en``, so that
 shift clocks every flop. ``jtag_tap`` keeps its own flops off scan, and every other
 flop is on one of 16 chains.
 
+Clock gating
+------------
+
+Many of the block's flops hold data words that are written once a block or once a
+step and read for several cycles. In r10 every such word was clocked in every
+cycle, and the flops' internal power, drawn mostly at the clock edges, was 7.39 mW
+of the logic's 18.3 mW. The run record *Clock gating activity, run r10*, written by
+``scripts/clock_gating_table.py``, lists every register of 8 or more flops with the
+share of its clock's cycles in the workload run in which it can take a new value,
+and the internal power its flops drew. We gate a register through the
+``clock_gate`` cell (``ICGx1``, test enable on ``scan_en``) when it loads in under
+half of the cycles and its idle share of that power is at least 20 uW, which is
+about 20 flops at the table's 1 uW a flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 8 40 10
+
+   * - registers
+     - flops
+     - gates
+     - gate enable
+     - load (r10)
+   * - ``ctx_fetch`` feature words ``feat``
+     - 4 x 128
+     - 4
+     - ``ft_pipe[1]`` with the word's slot and position
+     - 5.7%
+   * - ``ctx_fetch`` neighbour words ``nbr``
+     - 16 x 64
+     - 16
+     - ``nr_pipe[1]`` with the word's slot, position and neighbour, or the copy flag that fills it
+     - 11.7%
+   * - ``ctx_fetch`` weight rows of the context queue ``q_w``
+     - 4 x 128
+     - 4
+     - ``wt_pipe[1]`` with the entry
+     - 22.9%
+   * - ``ctx_fetch`` lane context registers ``iss_x``, ``iss_w``
+     - 3 x 192
+     - 3
+     - the lane is at the queue head (``lane_head0`` or ``lane_head1``)
+     - 85, 85, 30%
+   * - ``bs_front`` line FIFO
+     - 8 x 64
+     - 8
+     - ``line_write`` with the line's write pointer
+     - 2.5%
+   * - ``bs_front`` initial lane states
+     - 3 x 32
+     - 3
+     - a state beat of the lane's pair, or a segment's last beat that clears it
+     - 0.0%
+   * - ``lat_pack`` output buffer
+     - 4 x 65
+     - 4
+     - ``rd_pipe[1]`` with the entry
+     - 5.7%
+   * - ``pass_sched`` written bits
+     - 2 x 128
+     - 4
+     - reset, the group's clear at its pass start, or a store to the group
+     - 1.5%
+   * - ``pass_sched`` group write data
+     - 64
+     - 1
+     - ``st_req``
+     - 5.7%
+   * - ``lat_store`` open words ``partial``
+     - 2 x 56
+     - 2
+     - a byte write to the position
+     - 20.0%
+   * - ``lat_store`` write queue entries
+     - 2 x 73
+     - 2
+     - the entry's load condition
+     - 0 and 5.7%
+
+That is 4,070 of the 9,155 flops under 51 new gates. A neighbour word is always
+in group 0 or 1, so the written bits of groups 2 and 3 are never read, and
+synthesis removes them with their two gates. Inside a gated register the enable's multiplexer
+goes, and the word loads its data on every edge of its gated clock. The written
+bits keep their per-bit set, since one bit changes per store, and the open words
+of ``lat_store`` keep their per-byte selects, since a word fills one byte per
+symbol. The lane context registers are gated in every lane although two of the
+three load in most cycles, because a lane's share follows how a tile's symbols
+fall to the lanes, and the gate still saves the idle 15%.
+
+We leave ungated the queue's context words ``q_x`` (61.8%), the rANS lanes, which
+have their own gate, registers under the 20 uW bar, and ``register_value`` and
+``core_rdata`` of ``reg_if`` (0.6%, 34 uW each), which are the register crossing's
+read data and stay as signed off. In r10 the gated registers' flops drew 4.1 mW of
+internal power, about 3.4 mW of which should go, and the clock tree below the
+gates stops with them. These are averages over the workload run, in which about
+39% of the ``clk`` cycles do not decode (eight tiles of 5,472 cycles in 71,671).
+
+Every enable is decoded from flops of the same unit in a few levels of logic.
+``line_write`` and the initial-state loads of ``bs_front`` are the longest, since
+they follow the parser's take decision (``main_valid``, the beat count and the
+tile-end drop). A gate samples its enable while ``clk`` is low and needs it
+before the rising edge at its own clock pin, which the tree reaches one or two
+buffer stages ahead of the gated flops. So an enable path has about 60 to 100 ps
+less than a path between flops, and the gates' setup checks are timed with every
+other path in every mode and corner. The gates stand on the ungated ``clk`` tree
+beside the existing ones, the tree builder places a subtree under each gate, and
+the insertion delay limit of 350 ps counts through the gates to every flop.
+
+None of the gated data words has a reset. A word is read only after it was
+written (a feature or neighbour word after its load step, a queue entry after its
+weight row, a FIFO line or buffer entry after its fill count), so its value after
+reset does not matter. The enables are decoded from control flops that reset, so
+the gates stay closed in reset, except the written bits' gates, which open in
+reset so that the bits clear. The written bits are the only gated flops with a
+reset.
+
+In shift ``scan_en`` opens every gate, so every flop shifts on every shift clock.
+A gate's latch is transparent only while its clock is low, when the gated clock is
+low anyway, so a change of ``scan_en`` or of an enable never makes a glitch. It
+takes effect at the next rising edge if it meets the gate's setup time, which the
+shift and capture modes time like any other input. In capture ``scan_en`` is low and each gate follows its enable
+as decoded from the shifted-in state, so a gated register captures only where
+its enable is set. The tester lowers ``scan_en`` at least one shift period before
+the capture pulse, as the scan multiplexers need anyway. In ``bist`` the collars drive the memories, and
+``bist_active`` stops the loader and the assembler of ``ctx_fetch``, so the
+feature, neighbour and weight gates stay closed. No gated register sits on a
+path that MBIST uses while the decoder is stopped, which the memory self-test
+requires (``CTRL.ENABLE`` and ``STATUS.BUSY`` at 0, see *Latent entropy decoder:
+memory self-test*). ``bist_active`` does not stop ``lat_pack``, so a run started
+while a group drains would send March data to ``lat_*``, gated or not.
+
 Power grid and IR drop
 ----------------------
 
@@ -487,11 +618,14 @@ draws 48.3 mW.
 Sign-off's ``power_mw`` is larger, 77.4 mW in r10, because it adds each memory's
 figure (``macro_mw`` in ``signoff/latdec.limits.toml``) to the power of the memory's
 Liberty view, and the kit's placeholder views give 29.1 mW for the twelve. The
-``ir`` check loads the grid with ``power_mw`` and holds it to 2.4%. Every instance
-then draws at least its share of the 48.3 mW, and static drop never falls when a
-load current rises, so the check is stricter than the specification. We keep it
-that way. ``scripts/block_power.py`` splits ``power_mw`` into these parts for any
-sign-off run.
+``ir`` check loads the grid with ``power_mw`` and holds it to 2.4%. The check is
+not stricter than the specification everywhere. The workload run spends about 39%
+of its ``clk`` cycles between tiles, so the logic draws about 1.6 times its run
+average while it decodes, and 1.25 times sustained decode puts the logic near
+twice the figure that the check loads. The extra memory power of the check sits
+at the memories. The drop in the logic's rows at the specification's load has not
+been run, and we list it as open. ``scripts/block_power.py`` splits ``power_mw``
+into these parts for any sign-off run.
 
 Test
 ----
