@@ -3,6 +3,7 @@ module bs_front #(
   parameter int LANES = 4
 ) (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   rst_n,
   input  logic [63:0]            s_tdata,
   input  logic                   s_tvalid,
@@ -181,21 +182,53 @@ module bs_front #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (take && !drop && state_beat && ((l / 2) == int'(beat))) begin
-        init_state[l] <= (l % 2 == 0) ? {main_data[15:0], main_data[31:16]} : {main_data[47:32], main_data[63:48]};
-      end else if (take && !drop && state_beat && main_last && ((l / 2) > int'(beat))) begin
-        init_state[l] <= 32'd0;
+  // A lane's initial state loads once a segment (clock-gating table, run r10).
+  for (genvar l = 0; l < LANES; l++) begin : g_init
+    logic        state_clk;
+    logic        state_load;
+    logic        state_zero;
+    logic [31:0] value;
+
+    assign state_load = take && !drop && state_beat && ((l / 2) == int'(beat));
+    assign state_zero = take && !drop && state_beat && main_last && ((l / 2) > int'(beat));
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (state_load || state_zero),
+      .scan_en (scan_en),
+      .gclk    (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (state_load) begin
+        value <= (l % 2 == 0) ? {main_data[15:0], main_data[31:16]} : {main_data[47:32], main_data[63:48]};
+      end else begin
+        value <= 32'd0;
       end
     end
+
+    assign init_state[l] = value;
   end
 
   // FIFO WRITE
-  always_ff @(posedge clk) begin
-    if (line_write) begin
-      fifo[wr_ptr[4:2]] <= main_data;
+  // A line is written once per four beats and then read out, so each line has its own clock
+  // gate (clock-gating table, run r10).
+  for (genvar l = 0; l < LINES; l++) begin : g_line
+    logic        line_clk;
+    logic [63:0] word;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (line_write && (wr_ptr[4:2] == 3'(l))),
+      .scan_en (scan_en),
+      .gclk    (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      word <= main_data;
     end
+
+    assign fifo[l] = word;
   end
 
   // WORDS TO THE LANES

@@ -4,6 +4,7 @@ module ctx_fetch #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    dec_enable,
   input  logic                    bist_active,
   output logic                    fetch_commit,
@@ -320,9 +321,25 @@ module ctx_fetch #(
 
   assign ftr_addr = {4{ft_addr_q}};
 
-  always_ff @(posedge clk) begin
-    if (ft_pipe[1]) begin
-      feat[ft_slot_pipe[1]][ft_pos_pipe[1]] <= ftr_rdata[ft_mem_pipe[1]];
+  // Feature and neighbor words are written a few times a block and read for eight channels,
+  // so each word has its own clock gate (clock-gating table, run r10).
+  for (genvar s = 0; s < 2; s++) begin : g_feat_slot
+    for (genvar p = 0; p < 2; p++) begin : g_feat_pos
+      logic         word_clk;
+      logic [127:0] word;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .enable  (ft_pipe[1] && (ft_slot_pipe[1] == 1'(s)) && (ft_pos_pipe[1] == 1'(p))),
+        .scan_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= ftr_rdata[ft_mem_pipe[1]];
+      end
+
+      assign feat[s][p] = word;
     end
   end
 
@@ -358,14 +375,30 @@ module ctx_fetch #(
 
   assign nr_word = grp_rdata[nr_group_pipe[1]];
 
-  always_ff @(posedge clk) begin
-    if (nr_pipe[1]) begin
-      nbr[nr_slot_pipe[1]][nr_e_pipe[1]][nr_q_pipe[1]] <= nr_word;
-      if (nr_copy0_pipe[1]) begin
-        nbr[nr_slot_pipe[1]][1][0] <= nr_word;
-      end
-      if (nr_copy2_pipe[1]) begin
-        nbr[nr_slot_pipe[1]][1][2] <= nr_word;
+  for (genvar s = 0; s < 2; s++) begin : g_nbr_slot
+    for (genvar e = 0; e < 2; e++) begin : g_nbr_pos
+      for (genvar q = 0; q < 4; q++) begin : g_nbr
+        logic        word_clk;
+        logic        load;
+        logic [63:0] word;
+
+        assign load = nr_pipe[1] && (nr_slot_pipe[1] == 1'(s)) &&
+          (((nr_e_pipe[1] == 1'(e)) && (nr_q_pipe[1] == 2'(q))) ||
+           ((e == 1) && (q == 0) && nr_copy0_pipe[1]) ||
+           ((e == 1) && (q == 2) && nr_copy2_pipe[1]));
+
+        clock_gate u_gate (
+          .clk     (clk),
+          .enable  (load),
+          .scan_en (scan_en),
+          .gclk    (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+          word <= nr_word;
+        end
+
+        assign nbr[s][e][q] = word;
       end
     end
   end
@@ -479,9 +512,25 @@ module ctx_fetch #(
       q_x[q_wr] <= x_pair;
     end
     wt_entry_pipe <= {wt_entry_pipe[0], q_wr};
-    if (wt_pipe[1]) begin
-      q_w[wt_entry_pipe[1]] <= wtr_rdata;
+  end
+
+  // Each weight entry is clocked only when its row arrives (clock-gating table, run r10).
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         w_clk;
+    logic [127:0] w_word;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (wt_pipe[1] && (wt_entry_pipe[1] == 2'(i))),
+      .scan_en (scan_en),
+      .gclk    (w_clk)
+    );
+
+    always_ff @(posedge w_clk) begin
+      w_word <= wtr_rdata;
     end
+
+    assign q_w[i] = w_word;
   end
 
   // Queue pointers and the complete-symbol count seen by the issue rule
@@ -550,17 +599,27 @@ module ctx_fetch #(
   assign w_head0 = q_w[q_rd];
   assign w_head1 = q_half ? q_w[q_rd1] : q_w[q_rd];
 
-  // A lane register loads whenever its lane is at the queue head, so the issue decision stays out of the data path.
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
-      if (lane_head0[j]) begin
-        iss_x[j] <= x_head0;
-        iss_w[j] <= w_head0;
-      end else if (lane_head1[j]) begin
-        iss_x[j] <= x_head1;
-        iss_w[j] <= w_head1;
-      end
+  // A lane register loads whenever its lane is at the queue head, so the issue decision stays
+  // out of the data path. Its clock runs only then (clock-gating table, run r10).
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    logic         lane_clk;
+    logic [63:0]  x_word;
+    logic [127:0] w_word;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (lane_head0[j] || lane_head1[j]),
+      .scan_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      x_word <= lane_head0[j] ? x_head0 : x_head1;
+      w_word <= lane_head0[j] ? w_head0 : w_head1;
     end
+
+    assign iss_x[j] = x_word;
+    assign iss_w[j] = w_word;
   end
 
 endmodule

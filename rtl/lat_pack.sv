@@ -1,6 +1,7 @@
 // Drains finished groups of each tile to the latent output port.
 module lat_pack (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic [3:0]       grp_full,
   output logic [3:0]       grp_drained,
@@ -84,11 +85,26 @@ module lat_pack (
 
   assign filled_next = filled + {2'd0, rd_pipe[1]} - {2'd0, pop};
 
-  always_ff @(posedge clk) begin
-    if (rd_pipe[1]) begin
-      buffer[wr_ptr] <= grp_rdata[rd_group_pipe[1]];
-      buffer_last[wr_ptr] <= rd_last_pipe[1];
+  // Each entry is clocked only when a read word arrives for it (clock-gating table, run r10).
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] word;
+    logic        last;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rd_pipe[1] && (wr_ptr == 2'(e))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= grp_rdata[rd_group_pipe[1]];
+      last <= rd_last_pipe[1];
     end
+
+    assign buffer[e] = word;
+    assign buffer_last[e] = last;
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module lat_store #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_n,
   input  logic [LANES-1:0]      iss_valid,
   input  logic [LANES-1:0]      iss_second,
@@ -107,18 +108,31 @@ module lat_store #(
   assign tag1 = {g1, k1[9:7], k1[0], k1[6:4]};
 
   // Each byte is written with constant indices: Yosys drops all but byte 0 when two variable
-  // slices of one packed array are written in the same block.
-  always_ff @(posedge clk) begin
-    for (int position = 0; position < 2; position++) begin
+  // slices of one packed array are written in the same block. Each position's word is clocked
+  // only when a byte of it is written (clock-gating table, run r10).
+  for (genvar position = 0; position < 2; position++) begin : g_partial
+    logic        word_clk;
+    logic [55:0] word;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((got0 && !full0 && (k0[0] == 1'(position))) || (got1 && !full1 && (k1[0] == 1'(position)))),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
       for (int slot = 0; slot < 7; slot++) begin
         if (got0 && !full0 && k0[0] == 1'(position) && k0[3:1] == 3'(slot)) begin
-          partial[position][8*slot +: 8] <= value0;
+          word[8*slot +: 8] <= value0;
         end
         if (got1 && !full1 && k1[0] == 1'(position) && k1[3:1] == 3'(slot)) begin
-          partial[position][8*slot +: 8] <= value1;
+          word[8*slot +: 8] <= value1;
         end
       end
     end
+
+    assign partial[position] = word;
   end
 
   // WRITE QUEUE
@@ -150,21 +164,32 @@ module lat_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_valid) begin
-      out_tag <= hold_tag;
-      out_data <= hold_data;
-    end else if (new0) begin
-      out_tag <= new0_tag;
-      out_data <= new0_data;
-    end
-    if (hold_valid) begin
-      hold_tag <= new0_tag;
-      hold_data <= new0_data;
-    end else if (new1) begin
-      hold_tag <= tag1;
-      hold_data <= word1;
-    end
+  // Both entries are clocked only when they load (clock-gating table, run r10).
+  logic out_clk;
+  logic hold_clk;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (hold_valid || new0),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (hold_valid || new1),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_tag <= hold_valid ? hold_tag : new0_tag;
+    out_data <= hold_valid ? hold_data : new0_data;
+  end
+
+  always_ff @(posedge hold_clk) begin
+    hold_tag <= hold_valid ? new0_tag : tag1;
+    hold_data <= hold_valid ? new0_data : word1;
   end
 
   assign st_req = out_valid;

@@ -187,6 +187,7 @@ module latdec #(
     .LANES (LANES)
   ) u_bs_front (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (core_rst_n),
     .s_tdata    (bs_tdata),
     .s_tvalid   (bs_tvalid & core_port_en),
@@ -238,6 +239,7 @@ module latdec #(
     .LANES (LANES)
   ) u_pass_sched (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (core_rst_n),
     .bist_active  (bist_active),
     .iss_valid    (iss_valid),
@@ -280,6 +282,7 @@ module latdec #(
   ) u_ctx_fetch (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .dec_enable    (dec_enable),
     .bist_active   (bist_active),
     .fetch_commit  (fetch_commit),
@@ -344,6 +347,7 @@ module latdec #(
     .LANES (LANES)
   ) u_lat_store (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (core_rst_n),
     .iss_valid  (iss_valid),
     .iss_second (iss_second),
@@ -359,6 +363,7 @@ module latdec #(
 
   lat_pack u_lat_pack (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (core_rst_n),
     .grp_full    (grp_full),
     .grp_drained (grp_drained),

@@ -3,6 +3,7 @@ module pass_sched #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_n,
   input  logic                  bist_active,
   output logic [LANES-1:0]      iss_valid,
@@ -229,18 +230,28 @@ module pass_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      written <= '0;
-    end else begin
-      for (int g = 0; g < 4; g++) begin
-        if (clear_group[g]) begin
-          written[g] <= '0;
-        end else if (st_req && (st_group == 2'(g))) begin
-          written[g][st_addr] <= 1'b1;
-        end
+  // A group's written bits change only at its pass start and on its writes, so each group has
+  // its own clock gate, open in reset too (clock-gating table, run r10).
+  for (genvar g = 0; g < 4; g++) begin : g_written
+    logic         group_clk;
+    logic [127:0] bits;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (!rst_n || clear_group[g] || (st_req && (st_group == 2'(g)))),
+      .scan_en (scan_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n || clear_group[g]) begin
+        bits <= '0;
+      end else begin
+        bits[st_addr] <= 1'b1;
       end
     end
+
+    assign written[g] = bits;
   end
 
   // GROUP MEMORY PORTS
@@ -280,11 +291,19 @@ module pass_sched #(
     end
   end
 
-  // One write a cycle at most, so the four memories share one data register.
-  always_ff @(posedge clk) begin
-    if (st_req) begin
-      wdata <= st_data;
-    end
+  // One write a cycle at most, so the four memories share one data register. It is clocked
+  // only for a write (clock-gating table, run r10).
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk     (clk),
+    .enable  (st_req),
+    .scan_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    wdata <= st_data;
   end
 
   assign grp_wdata = {4{wdata}};
