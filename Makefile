@@ -82,8 +82,8 @@ endef
 run_openroad = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(SCRIPTS)/$(1).tcl
 
 .PHONY: all ci signoff synth floorplan-init floorplan macros pins taps pdn scan-swap global-place \
-	scan-stitch place check-floorplan block-power ci-flow ci-model ci-function ci-fourstate ci-early \
-	clock-gating-table clean
+	scan-stitch detail-place place check-floorplan block-power ci-flow ci-model ci-function ci-fourstate \
+	ci-early clock-gating-table clean
 
 all: place
 
@@ -126,8 +126,12 @@ global-place: scan-swap
 scan-stitch: global-place
 	$(call run_stage,scan_stitch,$(SCAN_STITCH_OUT),$(call run_openroad,scan_stitch))
 
-place: scan-stitch
+# The report's key reads 3_place.odb, so it is a target of its own: make expands a recipe's keys
+# before the recipe runs, and a key taken beside detailed placement would read the old database.
+detail-place: scan-stitch
 	$(call run_stage,detail_place,$(DPL_OUT),$(call run_openroad,detail_place))
+
+place: detail-place
 	$(call run_stage,place_report,$(FLOW_DIR)/reports/place_summary.txt,$(call run_openroad,place_report))
 	@cat $(FLOW_DIR)/reports/place_summary.txt
 
