@@ -82,7 +82,7 @@ endef
 run_openroad = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(SCRIPTS)/$(1).tcl
 
 .PHONY: all ci signoff synth floorplan-init floorplan macros pins taps pdn scan-swap global-place \
-	scan-stitch place check-floorplan ci-flow ci-model ci-function ci-fourstate ci-early clean
+	scan-stitch place check-floorplan place-survey ci-flow ci-model ci-function ci-fourstate ci-early clean
 
 all: place
 
@@ -138,6 +138,16 @@ check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	  scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log; \
 	exit $${PIPESTATUS[0]}
+
+# Density, lane spread and lane path wire of a placed database
+SURVEY_DB ?= $(DPL_OUT)
+SURVEY_OUT ?= $(FLOW_DIR)/reports/place_survey.txt
+
+place-survey:
+	@mkdir -p $(dir $(SURVEY_OUT))
+	SURVEY_DB=$(SURVEY_DB) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	  scripts/place_survey.tcl > $(SURVEY_OUT) 2>&1; \
+	status=$$?; grep -v '^\[' $(SURVEY_OUT); exit $$status
 
 ci-flow: scan-stitch
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(SCAN_STITCH_OUT)
