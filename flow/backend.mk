@@ -164,3 +164,39 @@ power-sources: pdn
 	BUMP_DB=$(PDN_OUT) BUMP_OUT=signoff/latdec_power.toml $(OPENROAD) -python -exit scripts/bump_sources.py
 
 backend: gds
+
+# HOLD BUFFERS
+# make hold-table RUN=r10 HOLD_FLOW_DIR=<flow folder> counts the hold buffers of that build's
+# final layout by stage and path class and writes runs/hold_buffers_<run>.txt. The clock-tree and
+# global-route stages are not timed again when they wrote their own pre-repair listing
+# (reports/<stage>_hold_before.txt). The ECO session always runs, since it also measures the
+# buffer delay. The slack sessions run side by side on one thread each.
+HOLD_FLOW_DIR ?= $(FLOW_DIR)
+HOLD_WORK = build/hold/$(RUN)
+hold_session = FLOW_DIR=$(HOLD_FLOW_DIR) HOLD_WORK=$(HOLD_WORK) HOLD_RUN=$(RUN) NUM_THREADS=1 $(1) \
+	$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl
+
+.PHONY: hold-table
+hold-table:
+	@test -n "$(RUN)" || { echo "hold-table: name the run, as in make hold-table RUN=r10"; exit 1; }
+	rm -rf $(HOLD_WORK)
+	mkdir -p $(HOLD_WORK)/reports
+	@$(call hold_session,HOLD_STEP=netlist) > $(HOLD_WORK)/netlist.log 2>&1 && test -s $(HOLD_WORK)/buffers.txt || \
+	  { grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/netlist.log; echo "hold-table: netlist step failed, see $(HOLD_WORK)/netlist.log"; exit 1; }
+	@status=0; pids=""; for stage in cts grt eco; do \
+	  if [ $$stage != eco ] && [ -f $(HOLD_FLOW_DIR)/reports/$${stage}_hold_before.txt ]; then \
+	    echo "hold-table: $$stage slack from $(HOLD_FLOW_DIR)/reports/$${stage}_hold_before.txt"; continue; \
+	  fi; \
+	  $(call hold_session,HOLD_STEP=slack HOLD_STAGE=$$stage) > $(HOLD_WORK)/slack_$$stage.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for stage in cts grt eco; do \
+	  if [ -f $(HOLD_WORK)/slack_$$stage.log ] && [ ! -s $(HOLD_WORK)/reports/$${stage}_hold_before.txt ]; then status=1; fi; \
+	done; \
+	if [ $$status != 0 ]; then \
+	  grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/slack_*.log; echo "hold-table: a slack session failed, logs in $(HOLD_WORK)"; exit 1; \
+	fi
+	@$(call hold_session,HOLD_STEP=table) > $(HOLD_WORK)/table.log 2>&1 && test -s $(HOLD_WORK)/hold_buffers_$(RUN).txt || \
+	  { grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/table.log; echo "hold-table: table step failed, see $(HOLD_WORK)/table.log"; exit 1; }
+	cp $(HOLD_WORK)/hold_buffers_$(RUN).txt runs/hold_buffers_$(RUN).txt
+	@cat runs/hold_buffers_$(RUN).txt

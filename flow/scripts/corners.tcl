@@ -43,3 +43,24 @@ proc report_corners {stage {corners {ss ff}}} {
   }
   close $fh
 }
+
+# HOLD SLACK BEFORE REPAIR
+# Worst hold slack over the corners at every signal input up to 50 ps above the margin, one pin
+# a line in name order. Hold repair can buffer a load anywhere along a short path, not only at
+# its endpoint, so the inputs are listed and not just the endpoints.
+proc report_hold_before {stage margin} {
+  set limit [expr {$margin + 50.0}]
+  set found {}
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $limit} {
+      lappend found [list [string map {\\ {}} [get_full_name $pin]] $slack]
+    }
+  }
+  set fh [open $::flow_dir/reports/${stage}_hold_before.txt w]
+  puts $fh [format "# %s hold slack before repair_timing -hold, margin %s ps, inputs below %.1f ps" $stage $margin $limit]
+  foreach item [lsort -index 0 $found] {
+    puts $fh [format "%s %.2f" {*}$item]
+  }
+  close $fh
+}

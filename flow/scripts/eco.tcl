@@ -83,6 +83,7 @@ dict for {net_name pins} $far_loads {
 puts "far-pin slew: $far_buffers buffers"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+report_hold_before eco $::env(ECO_HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Unchanged cells are locked while the new and resized ones are legalized.

@@ -41,8 +41,11 @@ report_corners grt_routed
 global_route -start_incremental
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 estimate_parasitics -global_routing
+# A listing left by an earlier build would pass for this one's when the repair is skipped.
+file delete $reports/grt_hold_before.txt
 if {[corner_slack ss max] < 0 || [corner_slack ff min] < $::env(GRT_HOLD_MARGIN) || [corner_slack ss min] < $::env(GRT_HOLD_MARGIN)} {
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)
+  report_hold_before grt $::env(GRT_HOLD_MARGIN)
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 }
 detailed_placement
