@@ -309,8 +309,9 @@ proc read_buffers {} {
 
 # SLACK STEP
 # The clock-tree and global-route databases already hold their own stage's buffers. They are
-# removed by name and the block is timed on placement parasitics. remove_buffers with an empty
-# list removes every buffer of the block, so the names are counted before and after.
+# removed by name and the block is timed on placement parasitics. remove_buffers given an empty
+# or unmatched list removes every buffer of the block, and a list of cells passed as one argument
+# matches nothing, so the names go in as separate arguments and the cell count is checked after.
 if {$step eq "slack"} {
   set stage $::env(HOLD_STAGE)
   set records [read_buffers]
