@@ -7,7 +7,7 @@ FINAL_STAGE ?= eco
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export GDS_FILES = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
-export $(filter FAST_LIB TYPICAL_LIB MACRO_HALO CTS_% GRT_% DRT_% FILL_% ECO_% GDS_% VIEWS_% CHECK_CLOCK_%,$(.VARIABLES))
+export $(filter FAST_LIB TYPICAL_LIB MACRO_HALO HOLD_CELLS CTS_% GRT_% DRT_% FILL_% ECO_% GDS_% VIEWS_% CHECK_CLOCK_%,$(.VARIABLES))
 
 CTS_OUT = $(FLOW_DIR)/4_cts.odb
 GRT_OUT = $(FLOW_DIR)/5_1_grt.odb
@@ -21,7 +21,7 @@ VIEWS_DIR = $(FLOW_DIR)/views
 export VIEWS_DIR FINAL_ODB FINAL_DEF FINAL_GDS
 
 BACKEND_SCRIPTS = $(COMMON_SCRIPTS) $(SCRIPTS)/corners.tcl
-CORNER_SETTINGS = $(call settings,FAST_LIB TYPICAL_LIB MACRO_LIB GPL_DONT_USE)
+CORNER_SETTINGS = $(call settings,FAST_LIB TYPICAL_LIB MACRO_LIB GPL_DONT_USE HOLD_CELLS)
 
 KEY_cts = $(call stage_key,$(SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS) $(DPL_OUT) $(FLOW_SDC) $(SDC_FILES),$(CORNER_SETTINGS) $(call settings,CTS_% MACRO_HALO))
 KEY_global_route = $(call stage_key,$(SCRIPTS)/global_route.tcl $(BACKEND_SCRIPTS) $(CTS_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER GRT_%))

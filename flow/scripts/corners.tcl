@@ -43,3 +43,11 @@ proc report_corners {stage {corners {ss ff}}} {
   }
   close $fh
 }
+
+# Hold repair alone may use the delay cells of HOLD_CELLS.
+proc repair_hold_paths {margin} {
+  set cells [get_lib_cells $::env(HOLD_CELLS)]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}

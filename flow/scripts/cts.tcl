@@ -141,7 +141,7 @@ report_clock_latency -clocks clk > $flow_dir/reports/cts_latency.txt
 # block of the first pass still had 120 pins over the slew limit at the slow corner.
 repair_design -slew_margin $::env(CTS_SLEW_MARGIN) -cap_margin $::env(CTS_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+repair_hold_paths $::env(CTS_HOLD_MARGIN)
 
 detailed_placement
 check_placement -verbose

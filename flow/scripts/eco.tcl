@@ -83,7 +83,7 @@ dict for {net_name pins} $far_loads {
 puts "far-pin slew: $far_buffers buffers"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold_paths $::env(ECO_HOLD_MARGIN)
 
 # Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}

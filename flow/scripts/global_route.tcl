@@ -43,7 +43,7 @@ repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MA
 estimate_parasitics -global_routing
 if {[corner_slack ss max] < 0 || [corner_slack ff min] < $::env(GRT_HOLD_MARGIN) || [corner_slack ss min] < $::env(GRT_HOLD_MARGIN)} {
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)
-  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+  repair_hold_paths $::env(GRT_HOLD_MARGIN)
 }
 detailed_placement
 check_placement -verbose
