@@ -452,6 +452,16 @@ north, ``lat_*`` on the east, and the register port, TAP, scan ports, ``clk`` an
 ``rst_n`` on the south, with ``clk`` at the middle of the south edge. Signals route
 on M1 to M7. M8 and M9 carry only the power mesh.
 
+The cells fill about a third of the free core area, so at the placement density of
+0.62 much of it stays empty, and in r10 that is a band of about 98 x 37 um in the
+north-east corner, between ``u_wt_mem`` and the group memories. No lane logic sits
+there and its routing demand is a third of the core's average, so we leave it. A
+lower density fills it with ``ctx_fetch`` logic, lengthens the wire by 5% and slows a
+lane path. The long stages of the lane 1 path come from ``u_cdf_mem[1]``, whose pins
+face away from the lane, and turning it breaks the channel rule above. The trials
+are in the run record *Placement trials: the empty north-east band and the lane 1
+memory*.
+
 Clocking
 --------
 
