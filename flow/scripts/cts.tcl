@@ -16,6 +16,18 @@ foreach inst [macros] {
   $pin disconnect
 }
 
+# CLOCK GATES
+# Synthesis maps every gate to the RTL's ICGx1. On the routed block of the first gated run the
+# latest flop sat behind one, whose stage took 43 ps at SS, and the insertion delay reached
+# 352.6 ps. Each gate becomes CTS_GATE_CELL before the tree is built.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+foreach inst [[block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+detailed_placement
+
 # TREE
 # The builder balances the gated branches only when it finds them itself, from the clock ports.
 repair_clock_inverters
