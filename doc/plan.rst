@@ -474,9 +474,20 @@ up to about 50 ps early, which eases their 50 ps hold on the address and data pi
 ``reg_clk`` and ``tck`` have their own small trees. Scan enable reaches every
 flop through a buffer tree of two levels.
 
-Every clock gate is an ``ICGx1`` cell whose test enable is ``scan_en``, so that
-shift clocks every flop. ``jtag_tap`` keeps its own flops off scan, and every other
-flop is on one of 16 chains.
+Every clock gate is an ``ICGx1`` cell in the RTL, whose test enable is ``scan_en``,
+so that shift clocks every flop. The flow turns each gate into an ``ICGx2`` SLVT
+cell before the tree is built, since the gated branches hold the latest flops and
+an ``ICGx1`` stage took 43 ps at SS. ``jtag_tap`` keeps its own flops off scan, and
+every other flop is on one of 16 chains.
+
+Hold is repaired three times, each on the timing of its stage: after the tree to
+0 ps, after global routing to 5 ps and in the ECO, on the extracted block, to 15 ps,
+each on top of the 8 ps hold uncertainty. Sign-off read the ECO's worst slack about
+4.4 ps lower in r10, so 15 ps leaves about 10 ps. Each repair inserts the kit's
+``HB4xp67`` delay cell (about 44 ps at FF), which the dont-use list bars for every
+other use. In r10 the margins were 10, 15 and 20 ps with ``BUFx2`` (15 ps), and
+the hold-buffer table of r10 in ``runs/`` shows that about 70% of its 10,649 hold
+buffers sat on paths that already met hold when their stage buffered them.
 
 Clock gating
 ------------
