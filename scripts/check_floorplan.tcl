@@ -6,10 +6,34 @@ set register_modules [read_register_modules]
 set excluded [excluded_scopes]
 puts "Checking $::env(CHECK_DB)"
 
+# OPEN ITEMS
+# A row 'floorplan:NAME reason' in signoff/pending lists a known miss. It is still judged and
+# printed as OPEN, and a listed item that passes fails, so that its row is removed.
+set open_items [dict create]
+if {[file exists signoff/pending]} {
+  set fh [open signoff/pending]
+  foreach line [split [read $fh] \n] {
+    if {[regexp {^floorplan:(\S+)\s+(\S.*)$} $line -> name reason]} {
+      dict set open_items $name $reason
+    } elseif {[regexp {^floorplan:} $line]} {
+      error "signoff/pending: a floorplan row needs a name and a reason: '$line'"
+    }
+  }
+  close $fh
+}
+
 set failures 0
+set opened 0
 proc verdict {name ok detail} {
-  if {$ok} {
+  set listed [dict exists $::open_items $name]
+  if {$ok && !$listed} {
     puts [format "PASS %-22s %s" $name $detail]
+  } elseif {$ok} {
+    puts [format "FAIL %-22s %s, but signoff/pending lists it as open" $name $detail]
+    incr ::failures
+  } elseif {$listed} {
+    puts [format "OPEN %-22s %s (signoff/pending: %s)" $name $detail [dict get $::open_items $name]]
+    incr ::opened
   } else {
     puts [format "FAIL %-22s %s" $name $detail]
     incr ::failures
@@ -545,4 +569,8 @@ if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1
 }
-puts "check_floorplan: all checks passed"
+if {$opened} {
+  puts "check_floorplan: all checks passed but $opened listed open"
+} else {
+  puts "check_floorplan: all checks passed"
+}
