@@ -420,7 +420,11 @@ r08's core from the settings, and a new synthesis moves the utilization but not
 the die. The floorplan check holds die and core to the settings within 0.5 nm, and
 the utilization at the floorplan to 52% within one point
 (``CHECK_UTILIZATION_TOLERANCE``). In r10 synthesis gave 7,512 um2 of cells and the
-twelve memories take 13,135 um2, which fill 51.5% of the 40,059 um2 core.
+twelve memories take 13,135 um2, which fill 51.5% of the 40,059 um2 core. Clock
+gating took the enable multiplexers out of 4,070 flops, and at the same outline
+synthesis gives 6,908 um2, a start of 50.0%. We keep the released outline, so the
+check lists the utilization as open (``signoff/pending``). A 52% start would need
+a die of about 40,300 um2.
 
 Memories are placed unrotated or mirrored only (R0, MX, MY, R180), because the
 kit's transistors have one gate direction. Every signal pin of a memory is on its
