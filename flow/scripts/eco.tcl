@@ -16,6 +16,97 @@ foreach corner {ss ff} {
 }
 report_corners eco_before
 
+# CLOCK INSERTION
+# The tree builder pads short branches with delay buffers by its own wire estimate, but once
+# routed the gated branches' leaf wires make their flops the latest sinks (352.9 ps at SS in
+# r12's filled block, against 350). Delay buffers on the way to sinks later than
+# ECO_CLOCK_LATENCY_PS at SS are taken out, one at a time, the one that the most late sinks
+# share first. The timing repair below meets the skew that this moves.
+proc sink_latencies {} {
+  sta::worst_slack_cmd max
+  set sinks [sta::all_registers -clock_pins]
+  foreach pin [get_pins *u_macro/$::env(CTS_MACRO_CLOCK_PIN)] {
+    lappend sinks $pin
+  }
+  set found {}
+  foreach pin $sinks {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ ss \S+ clk \^ \(clock prop\)} [$path tag]]} {
+        set arrival [expr {[$path arrival] * 1e12}]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+    $paths finish
+    if {$latest ne ""} {
+      lappend found [list [sta::sta_to_db_pin $pin] $latest]
+    }
+  }
+  return $found
+}
+
+proc upstream_delay_buffers {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set source [driver $net]] ne "NULL"} {
+    set inst [$source getInst]
+    if {[string match delaybuf* [$inst getName]]} {
+      lappend found $inst
+    }
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [signal_input $inst]}]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $found
+}
+
+set trimmed 0
+while {$trimmed < $::env(ECO_CLOCK_TRIM_MAX)} {
+  set late {}
+  set worst 0.0
+  foreach item [sink_latencies] {
+    lassign $item iterm latency
+    set worst [expr {max($worst, $latency)}]
+    if {$latency > $::env(ECO_CLOCK_LATENCY_PS)} {
+      lappend late $iterm
+    }
+  }
+  puts [format "clock insertion: worst %.1f ps at SS, %d sinks over %s ps" $worst [llength $late] $::env(ECO_CLOCK_LATENCY_PS)]
+  if {![llength $late]} {
+    break
+  }
+  set shared [dict create]
+  foreach iterm $late {
+    foreach inst [upstream_delay_buffers $iterm] {
+      dict incr shared [$inst getName]
+    }
+  }
+  if {![dict size $shared]} {
+    puts "clock insertion: no delay buffer on the way to the late sinks"
+    break
+  }
+  set name [lindex [lsort -stride 2 -index 1 -integer -decreasing $shared] 0]
+  set inst [[block] findInst $name]
+  set input_net [[signal_input $inst] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  puts "clock insertion: removed $name, shared by [dict get $shared $name] late sinks"
+  incr trimmed
+}
+
 # REPAIR
 proc cell_state {} {
   set state [dict create]
