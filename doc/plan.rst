@@ -481,7 +481,11 @@ flop through a buffer tree of two levels.
 Every clock gate is an ``ICGx1`` cell in the RTL, whose test enable is ``scan_en``,
 so that shift clocks every flop. The flow turns each gate into an ``ICGx2`` SLVT
 cell before the tree is built, since the gated branches hold the latest flops and
-an ``ICGx1`` stage took 43 ps at SS. ``jtag_tap`` keeps its own flops off scan, and
+an ``ICGx1`` stage took 43 ps at SS. The tree builder pads the branches that it
+judges short with delay buffers, by its own wire estimate, and the long leaf wires
+of the gated branches only show once routed. The ECO stage therefore takes out the
+delay buffers that the sinks later than 335 ps at SS share, on the extracted block
+and before its timing repair. ``jtag_tap`` keeps its own flops off scan, and
 every other flop is on one of 16 chains.
 
 Hold is repaired three times, each on the timing of its stage: after the tree to
