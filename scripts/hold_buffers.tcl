@@ -205,9 +205,10 @@ if {$step eq "netlist"} {
       continue
     }
     set name [$inst getName]
-    set cell [[$inst getMaster] getName]
-    if {$cell ne "BUFx2_ASAP7_75t_R"} {
-      fail "$name is a $cell, not a BUFx2_ASAP7_75t_R"
+    set master [$inst getMaster]
+    set cell [$master getName]
+    if {![is_buffer $master] || [is_inverter $master]} {
+      fail "$name is a $cell, neither a buffer nor a delay cell"
     }
 
     # The first stage database holding it put it in, and every later one must keep it.
@@ -251,7 +252,7 @@ if {$step eq "netlist"} {
     set kinds [lsort -unique [lmap item $found {lindex $item 0}]]
     lassign $source kind object
     set driver [expr {$kind eq "port" ? $object : [pin_key $object]}]
-    lappend records [list $name $stage $class $detail [llength $kinds] $driver [join [lsort -unique $pins] ,]]
+    lappend records [list $name $stage $class $detail [llength $kinds] $driver [join [lsort -unique $pins] ,] $cell]
   }
 
   # Every scan hop of the layout, buffered or not, by the branches at its two ends.
@@ -282,7 +283,7 @@ if {$step eq "netlist"} {
   close $fh
 
   set fh [open $work/buffers.txt w]
-  puts $fh "# buffer stage class detail classes_reached driver sinks"
+  puts $fh "# buffer stage class detail classes_reached driver sinks master"
   foreach record [lsort -dictionary -index 0 $records] {
     puts $fh [join [lmap field $record {string map {" " _} $field}] " "]
   }
@@ -298,7 +299,7 @@ proc read_buffers {} {
     if {[string match "#*" $line]} {
       continue
     }
-    if {[llength $line] != 7} {
+    if {[llength $line] != 8} {
       fail "buffers.txt: cannot parse '$line'"
     }
     lappend records $line
