@@ -368,9 +368,10 @@ if {$step eq "slack"} {
   # The delay that each buffer of the ECO's input adds at FF, with its own slew and load.
   if {$stage eq "eco"} {
     set fh [open $work/buffer_delay.txt w]
-    puts $fh "# buffer delay_rise_ps delay_fall_ps input_slew_ps load_ff"
+    puts $fh "# buffer master delay_rise_ps delay_fall_ps input_slew_ps load_ff"
     set names [lmap cell [get_cells hold*] {get_full_name $cell}]
     foreach inst [lsort $names] {
+      set master [get_property [get_cells $inst] ref_name]
       sta::redirect_string_begin
       report_dcalc -from [get_pins $inst/A] -to [get_pins $inst/Y] -scene ff -min
       set text [sta::redirect_string_end]
@@ -380,7 +381,8 @@ if {$step eq "slack"} {
       if {[llength $delays] != 4 || [llength $slews] < 2 || [llength $loads] < 2} {
         fail "report_dcalc for $inst: cannot parse '$text'"
       }
-      puts $fh [format "%s %s %s %s %s" $inst [lindex $delays 1] [lindex $delays 3] [lindex $slews 1] [lindex $loads 1]]
+      puts $fh [format "%s %s %s %s %s %s" $inst $master [lindex $delays 1] [lindex $delays 3] [lindex $slews 1] \
+        [lindex $loads 1]]
     }
     close $fh
   }
@@ -438,6 +440,28 @@ proc table_value {table slew load} {
   return [expr {(1 - $u) * ((1 - $v) * $a + $v * $b) + $u * ((1 - $v) * $c + $v * $d)}]
 }
 
+# The FF library of a cell is the INVBUF library of its threshold voltage, read once.
+proc library_of {cell} {
+  set suffix [lindex [split $cell _] end]
+  if {![dict exists {R RVT L LVT SL SLVT} $suffix]} {
+    fail "$cell has no threshold voltage suffix"
+  }
+  set vt [dict get {R RVT L LVT SL SLVT} $suffix]
+  if {![dict exists $::library_text $vt]} {
+    set path [lsearch -inline $::env(FAST_LIB) *INVBUF_${vt}_FF*]
+    if {$path eq ""} {
+      fail "FAST_LIB has no INVBUF library for $cell"
+    }
+    set fh [open [need_file $path]]
+    if {[string match *.gz $path]} {
+      zlib push gunzip $fh
+    }
+    dict set ::library_text $vt [read $fh]
+    close $fh
+  }
+  return [dict get $::library_text $vt]
+}
+
 proc cell_delay {text cell slew load} {
   set start [string first "cell ($cell)" $text]
   if {$start < 0} {
@@ -480,13 +504,15 @@ if {$step eq "table"} {
 
   # Per buffer, the worst pre-repair slack over its sink pins.
   set counts [dict create]
+  set masters_of [dict create]
+  set by_master [dict create]
   set spread [dict create]
   set unlisted [dict create]
   set details [dict create]
   set mixed 0
   set endpoints [dict create]
   foreach record $records {
-    lassign $record name stage class detail reached driver sinks
+    lassign $record name stage class detail reached driver sinks master
     if {$stage ni $stages || $class ni $classes} {
       fail "buffers.txt: stage '$stage' or class '$class' unknown for $name"
     }
@@ -508,6 +534,8 @@ if {$step eq "table"} {
       dict incr unlisted "$stage $class"
     }
     dict incr counts "$stage $class"
+    dict lappend masters_of "$stage $class" $master
+    dict incr by_master "$stage $master"
     dict lappend spread "$stage $class" $worst
     dict incr details "$class [string map {_ " "} $detail]"
     dict set endpoints "$stage $class" $sinks 1
@@ -555,42 +583,54 @@ if {$step eq "table"} {
   close $fh
 
   # BUFFER DELAY AT FF
-  set rise {}
-  set fall {}
-  set slews {}
-  set loads {}
+  set measured [dict create]
   set fh [open [need_file $work/buffer_delay.txt]]
   while {[gets $fh line] >= 0} {
     if {[string match "#*" $line]} {
       continue
     }
-    if {[llength $line] != 5} {
+    if {[llength $line] != 6} {
       fail "buffer_delay.txt: cannot parse '$line'"
     }
-    lassign $line name r f s l
-    lappend rise $r
-    lappend fall $f
-    lappend slews $s
-    lappend loads $l
+    dict lappend measured [lindex $line 1] [lrange $line 2 end]
   }
   close $fh
-  if {![llength $rise]} {
+  if {![dict size $measured]} {
     fail "buffer_delay.txt lists no buffer"
   }
-  set slew [median $slews]
-  set load [median $loads]
-  set buffer_step [expr {([median $rise] + [median $fall]) / 2.0}]
 
-  set library [lsearch -inline $::env(FAST_LIB) *INVBUF_RVT_FF*]
-  set fh [open [need_file $library]]
-  if {[string match *.gz $library]} {
-    zlib push gunzip $fh
+  # Median delay, slew and load of each master, and its step as the mean of rise and fall.
+  set delay_of [dict create]
+  dict for {master rows} $measured {
+    set medians [dict create count [llength $rows]]
+    foreach field {rise fall slew load} column {0 1 2 3} {
+      dict set medians $field [median [lmap row $rows {lindex $row $column}]]
+    }
+    dict set medians step [expr {([dict get $medians rise] + [dict get $medians fall]) / 2.0}]
+    dict set delay_of $master $medians
   }
-  set text [read $fh]
-  close $fh
-  set cell_delays {}
-  foreach cell {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
-    lappend cell_delays $cell [cell_delay $text $cell $slew $load]
+  dict for {key names} $masters_of {
+    foreach master [lsort -unique $names] {
+      if {![dict exists $delay_of $master]} {
+        fail "no $master hold buffer in 6_1_fill.odb, so its delay is not measured"
+      }
+    }
+  }
+
+  set library_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+    HB4xp67_ASAP7_75t_R}
+  foreach cell [concat [dict keys $delay_of] $::env(HOLD_CELLS)] {
+    if {$cell ni $library_cells} {
+      lappend library_cells $cell
+    }
+  }
+  set library_text [dict create]
+  set cell_delays [dict create]
+  dict for {master medians} $delay_of {
+    foreach cell $library_cells {
+      dict set cell_delays $master $cell [cell_delay [library_of $cell] $cell [dict get $medians slew] \
+        [dict get $medians load]]
+    }
   }
 
   # WRITE
@@ -642,11 +682,16 @@ if {$step eq "table"} {
         }
       }
       set middle [median $values]
+      set delay 0.0
+      foreach master [dict get $masters_of $key] {
+        set delay [expr {$delay + [dict get $delay_of $master step]}]
+      }
+      set delay [expr {$delay / [llength [dict get $masters_of $key]]}]
       set pins [dict size [dict get $endpoints $key]]
       puts $fh [format "%-5s %-12s %6d %6d %8.1f %8.1f %8.1f %6d %6d %6d %8.2f" $stage $class \
         [dict get $counts $key] $pins [lindex [lsort -real $values] 0] $middle \
         [lindex [lsort -real $values] end] $negative $within $above \
-        [expr {($margin - $middle) / $buffer_step}]]
+        [expr {($margin - $middle) / $delay}]]
       dict incr totals $stage [dict get $counts $key]
     }
   }
@@ -661,7 +706,21 @@ if {$step eq "table"} {
   puts $fh ""
   puts $fh "pins: distinct sink-pin sets (endpoints) served. <0, 0..m, >=m: buffers by pre-repair slack"
   puts $fh "below zero, between zero and the stage margin, and at or above it. steps: (margin - median"
-  puts $fh "slack) / buffer delay, the buffers that the median gap takes."
+  puts $fh "slack) / buffer delay, the buffers that the median gap takes, where the delay is the mean"
+  puts $fh "over the row's buffers of their master's measured step (below)."
+  puts $fh ""
+
+  set used [lsort -unique [lmap key [dict keys $by_master] {lindex $key 1}]]
+  puts $fh "Buffers by master:"
+  puts $fh [format "  %-5s %s" stage [join [lmap master $used {format %20s $master}] " "]]
+  foreach stage $stages {
+    set row {}
+    foreach master $used {
+      set count [expr {[dict exists $by_master "$stage $master"] ? [dict get $by_master "$stage $master"] : 0}]
+      lappend row [format %20d $count]
+    }
+    puts $fh [format "  %-5s %s" $stage [join $row " "]]
+  }
   puts $fh ""
 
   puts $fh "Buffers on sink pins that an earlier stage had buffered already:"
@@ -691,13 +750,19 @@ if {$step eq "table"} {
   }
   puts $fh ""
 
-  puts $fh [format "Delay at FF of the BUFx2_ASAP7_75t_R hold buffers in 6_1_fill.odb (%d, report_dcalc, no derate):" [llength $rise]]
-  puts $fh [format "  median rise %.2f ps, fall %.2f ps, step %.2f ps, at median input slew %.2f ps and load %.3f fF" \
-    [median $rise] [median $fall] $buffer_step $slew $load]
+  puts $fh "Delay at FF of the hold buffers in 6_1_fill.odb by master, medians of report_dcalc without"
+  puts $fh "derate (ps, fF):"
+  puts $fh [format "  %-20s %7s %6s %6s %6s %6s %6s" master buffers rise fall step slew load]
+  dict for {master medians} $delay_of {
+    puts $fh [format "  %-20s %7d %6.2f %6.2f %6.2f %6.2f %6.3f" $master {*}[lmap field {count rise fall step slew load} {
+      dict get $medians $field}]]
+  }
   puts $fh "The hold check takes 0.95 of these delays (early cell derate)."
-  puts $fh "FF library table delay at that slew and load (rise, fall, ps):"
-  foreach {cell delays} $cell_delays {
-    puts $fh [format "  %-20s %6.2f %6.2f" $cell {*}$delays]
+  dict for {master delays} $cell_delays {
+    puts $fh "FF library table delay at the median slew and load of $master (rise, fall, ps):"
+    dict for {cell pair} $delays {
+      puts $fh [format "  %-20s %6.2f %6.2f" $cell {*}$pair]
+    }
   }
   close $fh
   puts "wrote $out"
