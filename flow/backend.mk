@@ -167,10 +167,12 @@ backend: gds
 
 # HOLD BUFFERS
 # make hold-table RUN=r10 HOLD_FLOW_DIR=<flow folder> counts the hold buffers of that build's
-# final layout by stage and path class and writes runs/hold_buffers_<run>.txt. The clock-tree and
-# global-route stages are not timed again when they wrote their own pre-repair listing
-# (reports/<stage>_hold_before.txt). The ECO session always runs, since it also measures the
-# buffer delay. The slack sessions run side by side on one thread each.
+# final layout by stage, path class and master and writes runs/hold_buffers_<run>.txt. The
+# clock-tree and global-route stages are not timed again when they wrote their own pre-repair
+# listing (reports/<stage>_hold_before.txt). The ECO session always runs, since it also measures
+# the buffer delay of each master. The slack sessions run side by side on one thread each.
+# The table takes the hold margins from flow/config.mk, so a build made with other margins needs
+# them on the command line (r10: CTS_HOLD_MARGIN=10 GRT_HOLD_MARGIN=15 ECO_HOLD_MARGIN=20).
 HOLD_FLOW_DIR ?= $(FLOW_DIR)
 HOLD_WORK = build/hold/$(RUN)
 hold_session = FLOW_DIR=$(HOLD_FLOW_DIR) HOLD_WORK=$(HOLD_WORK) HOLD_RUN=$(RUN) NUM_THREADS=1 $(1) \

@@ -208,7 +208,7 @@ if {$step eq "netlist"} {
     set master [$inst getMaster]
     set cell [$master getName]
     if {![is_buffer $master] || [is_inverter $master]} {
-      fail "$name is a $cell, neither a buffer nor a delay cell"
+      fail "$name is an instance of $cell, which is neither a buffer nor a delay cell"
     }
 
     # The first stage database holding it put it in, and every later one must keep it.
@@ -444,7 +444,7 @@ proc table_value {table slew load} {
 proc library_of {cell} {
   set suffix [lindex [split $cell _] end]
   if {![dict exists {R RVT L LVT SL SLVT} $suffix]} {
-    fail "$cell has no threshold voltage suffix"
+    fail "$cell: no threshold voltage in its name"
   }
   set vt [dict get {R RVT L LVT SL SLVT} $suffix]
   if {![dict exists $::library_text $vt]} {
