@@ -601,7 +601,8 @@ if {$step eq "table"} {
 
   # Median delay, slew and load of each master, and its step as the mean of rise and fall.
   set delay_of [dict create]
-  dict for {master rows} $measured {
+  foreach master [lsort [dict keys $measured]] {
+    set rows [dict get $measured $master]
     set medians [dict create count [llength $rows]]
     foreach field {rise fall slew load} column {0 1 2 3} {
       dict set medians $field [median [lmap row $rows {lindex $row $column}]]
