@@ -489,9 +489,10 @@ and before its timing repair. ``jtag_tap`` keeps its own flops off scan, and
 every other flop is on one of 16 chains.
 
 Hold is repaired three times, each on the timing of its stage: after the tree to
-0 ps, after global routing to 5 ps and in the ECO, on the extracted block, to 15 ps,
-each on top of the 8 ps hold uncertainty. Sign-off read the ECO's worst slack about
-4.4 ps lower in r10, so 15 ps leaves about 10 ps. Each repair inserts the kit's
+0 ps, after global routing to 5 ps and in the ECO, on the extracted block, to 16 ps,
+each on top of the 8 ps hold uncertainty. The ECO routes every net again, and the
+routed block read its worst hold slack 4.4 ps (r10) and 4.7 ps (r12) below the
+ECO's margin, so 16 ps leaves about 11 ps. Each repair inserts the kit's
 ``HB4xp67`` delay cell (about 44 ps at FF), which the dont-use list bars for every
 other use. In r10 the margins were 10, 15 and 20 ps with ``BUFx2`` (15 ps), and
 the hold-buffer table of r10 in ``runs/`` shows that about 70% of its 10,649 hold
