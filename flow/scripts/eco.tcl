@@ -145,15 +145,6 @@ while {[gets $fh line] >= 0} {
 }
 close $fh
 
-# Clock pins over ECO_CLOCK_SLEW_PS join them. A gated branch whose flops sit in a full channel
-# had its leaf buffer legalized 45 um away, and r12's sign-off read 212 ps of clock slew at TT
-# on 46 pins, against 60.
-foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_PS)} {
-    dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-
 set far_buffers 0
 dict for {net_name pins} $far_loads {
   set x 0.0
