@@ -481,18 +481,18 @@ flop through a buffer tree of two levels.
 Every clock gate is an ``ICGx1`` cell in the RTL, whose test enable is ``scan_en``,
 so that shift clocks every flop. The flow turns each gate into an ``ICGx2`` SLVT
 cell before the tree is built, since the gated branches hold the latest flops and
-an ``ICGx1`` stage took 43 ps at SS. The tree builder pads the branches that it
-judges short with delay buffers, by its own wire estimate, and the long leaf wires
-of the gated branches only show once routed. The ECO stage therefore takes out the
-delay buffers that the sinks later than 335 ps at SS share, on the extracted block
-and before its timing repair. ``jtag_tap`` keeps its own flops off scan, and
+an ``ICGx1`` stage took 43 ps at SS. The tree builder still pads the gated
+branches with delay buffers by its own wire estimate, and a leaf buffer of the
+neighbour words stands 45 um from its flops, so in r12 the latest flop is 353.8 ps
+late at SS and 46 clock pins exceed 60 ps of slew at TT (see the run record of r11
+to r13). ``jtag_tap`` keeps its own flops off scan, and
 every other flop is on one of 16 chains.
 
 Hold is repaired three times, each on the timing of its stage: after the tree to
-0 ps, after global routing to 5 ps and in the ECO, on the extracted block, to 16 ps,
+0 ps, after global routing to 5 ps and in the ECO, on the extracted block, to 15 ps,
 each on top of the 8 ps hold uncertainty. The ECO routes every net again, and the
 routed block read its worst hold slack 4.4 ps (r10) and 4.7 ps (r12) below the
-ECO's margin, so 16 ps leaves about 11 ps. Each repair inserts the kit's
+ECO's margin, so 15 ps leaves about 10 ps. Each repair inserts the kit's
 ``HB4xp67`` delay cell (about 44 ps at FF), which the dont-use list bars for every
 other use. In r10 the margins were 10, 15 and 20 ps with ``BUFx2`` (15 ps), and
 the hold-buffer table of r10 in ``runs/`` shows that about 70% of its 10,649 hold
