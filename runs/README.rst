@@ -7,8 +7,9 @@ One row a run that decided something. Timing is setup at SS (0.63 V, 100 C) in
 setup and hold slack over every mode and corner, and the router's DRC count. Hold,
 overflow and DRC are given once the stage that measures them has run. Area is
 standard-cell area without taps. The record column names the run record (*r01:
-lanes from the first synthesis* and so on). r09 and r10 were built from a fresh clone
-into an empty build folder.
+lanes from the first synthesis* and so on). r09, r10, r12 and r13 were built from a
+fresh clone into an empty build folder. r11 and r13 are the flow's own figures, r13's
+after its ECO.
 
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
 run  commit  LANES stage reached    WNS ns TNS ns hold ns overflow DRC area um2 cells  record
@@ -24,6 +25,9 @@ r07  f433e26 3     routed, sign-off +0.010 0.000  -0.004  0        0   8845     
 r08  5e8c6ae 3     ECO, sign-off    +0.005 0.000  +0.007  0        0   8870     65,198 r05
 r09  b799dd9 3     sign-off FAIL    +0.011 0.000  +0.011  0        0   9285     70,611 r06
 r10  c38c893 3     release PASS     +0.013 0.000  +0.016  0        0   9348     71,007 r06
+r11  bae474d 3     route, stopped   n/a    n/a    n/a     0        0   n/a      n/a    r11
+r12  979f1ea 3     release FAIL     -0.004 -0.004 +0.012  0        0   8402     57,977 r11
+r13  f642e50 3     ECO, stopped     -0.030 -0.042 -0.000  0        0   n/a      n/a    r11
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
 
 Power is not in the table. At the workload of r10, sign-off's ``power_mw`` is
@@ -32,3 +36,6 @@ figures (18.3 mW of logic and 30.0 mW of memories). ``power_mw`` counts each
 memory twice, once by its placeholder Liberty view (29.1 mW for the twelve) and
 once by its figure, and it is the load of the ``ir`` check.
 ``scripts/block_power.py`` gives the parts for a sign-off run.
+
+In r12, with the clock gates, sign-off's ``power_mw`` is 71.6 mW and the block draws
+42.5 mW by the specification's figures (12.5 mW of logic and 30.0 mW of memories).
