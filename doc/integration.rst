@@ -5,8 +5,9 @@ Latent entropy decoder: integration notes
 inside and no hierarchy to be timed apart. The chip sees the ports of the
 interface notes (*Latent entropy decoder: interface*), three asynchronous clocks,
 one reset for each clock, a JTAG TAP that starts the memory self-test, and the
-scan chains. The figures here are from run r10 in the run table, the build that
-the hand-off views come from, unless a figure names another source.
+scan chains. The figures here are from run r12 in the run table, the build of
+release 1.1 that the hand-off views come from, unless a figure names another
+source. Release 1.1 is not signed off, and its open items are in the README.
 
 Hand-off views
 --------------
@@ -47,15 +48,17 @@ Clocks
 between them is inside the block. Each has its own tree. The memory clock pins hang
 on the register tree of ``clk`` (see the plan, *Clocking*), so the insertion delay
 of ``clk`` below includes them. These are the largest insertion delays from the
-clock port to any clock pin in ``func``, measured on r10 by
-``scripts/check_clock.tcl``.
+clock port to any clock pin in ``func``, measured on r12 by
+``scripts/check_clock.tcl``. The ``clk`` figure at SS is over the plan's 350 ps.
+Its latest sinks are gated neighbour words of ``ctx_fetch``, and every other sink
+is within 336 ps.
 
 =========== ======== ======== ========
 clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     309.7    252.8    224.9
-``reg_clk`` 210.6    155.5    127.6
-``tck``     77.7     58.3     47.9
+``clk``     353.8    291.5    260.2
+``reg_clk`` 196.9    145.6    119.8
+``tck``     79.5     60.1     49.5
 =========== ======== ======== ========
 
 In ``shift`` the same check gives the same figures, since both modes use one tree. The
@@ -91,18 +94,18 @@ ports                            clock       budget
 
 In ``shift`` every port gets half a period of its clock. The clock periods are
 those of the plan (*Clocks and resets*, *Modes*). Every budget was met in every
-mode and corner of r10.
+mode and corner of r12 but one. Setup on ``ft_valid`` to the feature beat counter
+misses by 4.0 ps at SS, so that input has 4 ps less than its budget in 1.1.
 
-The means, computed for these notes on the r10 layout with its own extraction at
-each corner, one corner a session, the ``func`` constraints and the
-``mean_clock_arrival`` procedure that the SDC's ``at_mean_arrival`` uses, are:
+The means of the registers' clock arrivals in ``func``, as sign-off reported them
+for r12, are:
 
 =========== ======== ======== ========
 clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     240.8    191.7    166.5
-``reg_clk`` 168.8    128.6    107.4
-``tck``     60.5     46.2     38.5
+``clk``     248.5    196.0    169.1
+``reg_clk`` 156.5    120.3    101.3
+``tck``     61.3     46.9     39.0
 =========== ======== ======== ========
 
 The Liberty models carry the block's own clock insertion, so a top-level timing run
@@ -131,21 +134,21 @@ Power and supply
 ----------------
 
 At the workload of ``test=workload`` (eight tiles back to back, ``func``, TT) the
-block draws 48.3 mW in r10, with the memories at the specification's figures of
+block draws 42.5 mW in r12, with the memories at the specification's figures of
 3 mW for a 256x128 or 64x256 and 1.5 mW for a 128x64. The logic's part comes from
 sign-off's per-instance power report. Sign-off's own figure (``power_mw``) for the
-same run is 77.4 mW, because it adds each memory's specification figure to the
+same run is 71.6 mW, because it adds each memory's specification figure to the
 power of the memory's Liberty view, and the kit's placeholder views already give
 29.1 mW for the twelve memories. Both figures are estimates, because the memories
 have typical views only.
 
 =============================== ============= =======================
-r10, workload, TT               specification sign-off ``power_mw``
+r12, workload, TT               specification sign-off ``power_mw``
 =============================== ============= =======================
-logic                           18.3 mW       18.3 mW
+logic                           12.5 mW       12.5 mW
 memories, Liberty views         not counted   29.1 mW
 memories, 3 or 1.5 mW each      30.0 mW       30.0 mW
-block                           48.3 mW       77.4 mW
+block                           42.5 mW       71.6 mW
 =============================== ============= =======================
 
 ``make block-power`` derives these parts from a sign-off run and fails when they
@@ -153,7 +156,7 @@ do not add up to sign-off's figures.
 
 The grid is fed from the bump array of the plan (*Power grid and IR drop*), and
 the block's IR drop holds only for that pattern over the block. The supply pins in
-the LEF are the M9 straps of VDD and VSS. In r10 the array is placed as follows:
+the LEF are the M9 straps of VDD and VSS. The array is placed as follows:
 
 * 5 x 4 sites, centred on the die, at x = 24.2 + 50i um (i = 0 to 4) and
   y = 9.2 + 50j um (j = 0 to 3) from the die's lower-left corner.
@@ -166,9 +169,9 @@ the LEF are the M9 straps of VDD and VSS. In r10 the array is placed as follows:
 bumps elsewhere over the block the IR check must be run again with the chip's own
 sources.
 
-The static drop in r10 is 1.56% on VDD (10.9 mV, at ``u_grp_mem[1]``) and 1.45% on
-VSS (10.1 mV, at ``u_grp_mem[3]``), with ideal supplies at the feed points and
-sign-off's 77.4 mW of load, against 2.4%. That load is larger than the 48.3 mW of
+The static drop in r12 is 1.52% on VDD (10.6 mV) and 1.37% on VSS (9.6 mV), with
+ideal supplies at the feed points and sign-off's 71.6 mW of load, against 2.4%.
+That load is larger than the 42.5 mW of
 the specification's figures, but the extra part sits at the memories. The workload
 run spends about 39% of its cycles between tiles, so the logic draws about 1.6 times
 its run average while it decodes, and the drop in the logic's rows at 1.25 times
@@ -191,39 +194,45 @@ mode        ``scan_en`` ``test_mode`` use
                                       because chains pass between the two domains
                                       through lockup latches.
 ``capture`` 0           1             one at-speed capture on ``clk``, launched on
-                                      capture
+                                      capture. ``scan_en`` must fall at least one
+                                      shift period before the capture pulse, and a
+                                      clock-gated register captures only where its
+                                      enable is set.
 ``bist``    0           0             March C- on all memories, started and read
                                       through the TAP as the BIST description gives
 =========== =========== ============= ===============================================
 
 ``tck`` and the TAP are outside the chains and work in every mode. Chain ``i`` runs
-from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths of r10, the lockup
+from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths, the lockup
 latches and the inverting scan flops are described in the plan, *Test*, and the
 chain description of each build gives every chain's order and polarity. The flow
 ends every chain on a ``clk`` flop, and a chain that holds ``reg_clk`` flops shifts
-them first. r10 predates this rule, as noted under *Known weak points*. The order
+them first. In r12 every chain ends on a ``clk`` flop. The order
 follows the placement, so the lengths, and with them the polarity, can change from
 one build to the next.
 
 Known weak points
 -----------------
 
-* The margins are small. In r10 setup slack is +12.9 ps at SS, inside lane 1's
-  rANS stage, and hold slack +15.6 ps at FF, on a scan hop. The ECO stage routes the
-  whole block again, and slack moved by a few picoseconds between the flow's
-  estimate and sign-off.
+* Release 1.1 is not signed off. In r12 setup misses by 4.0 ps at SS on one port
+  path (``ft_valid``), 46 clock pins of gated registers have up to 212 ps of slew at
+  TT against sign-off's 60 ps, and the ``clk`` insertion delay is 353.8 ps at SS.
+  Hold slack is +12.1 ps at FF. The ECO stage routes the whole block again, and
+  slack moved by a few picoseconds between the flow's estimate and sign-off.
+* Clock gates with ``scan_en`` as their test enable hold 7,591 of the 9,155 flops.
+  Capture patterns must model the gates, since a gated register captures only where
+  its enable is set.
 * The memories have typical views only, so every path through a memory, the power
   and the IR drop are estimates. No SS or FF view of the memories exists to check
   them against.
-* The GDS holds the memories as empty cells. Sign-off in r10 checked DRC and LVS
+* The GDS holds the memories as empty cells. Sign-off in r12 checked DRC and LVS
   with the memories taken as their LEF pins, and the kit has no LVS deck, so the
   metal was traced to the cells' pins and no device was extracted. The DRC deck
   ran on 85 of the die's 425 windows.
 * The minimum length of ``reg_rst_n`` grows with the core period (6 ``clk``
   cycles), so a chip that slows ``clk`` must hold the register-port reset longer.
-* The r10 layout was stitched before chains were held to ``clk`` ends, and its
-  chains 0, 1 and 15 end on ``reg_clk`` flops. Its sign-off took those scan outputs
-  with a crossing entry that the configuration no longer holds, so ``crossings``
-  fails on the r10 layout under the current configuration.
+* The r10 layout of release 1.0 was stitched before chains were held to ``clk``
+  ends, and its chains 0, 1 and 15 end on ``reg_clk`` flops. Its sign-off took those
+  scan outputs with a crossing entry that the configuration no longer holds.
 * Four mutants of the sign-off draw survive every bench run. The reasons are in
   *Design review*, *Open points*.
