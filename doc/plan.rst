@@ -594,6 +594,8 @@ read data and stay as signed off. In r10 the gated registers' flops drew 4.1 mW 
 internal power, about 3.4 mW of which should go, and the clock tree below the
 gates stops with them. These are averages over the workload run, in which about
 39% of the ``clk`` cycles do not decode (eight tiles of 5,472 cycles in 71,671).
+In r12 the flops' internal power is 3.92 mW (7.39 in r10), the clock network's
+4.44 mW (6.34) and the logic's 12.49 mW (18.28), and 1,564 flops stay ungated.
 
 Every enable is decoded from flops of the same unit in a few levels of logic.
 ``line_write`` and the initial-state loads of ``bs_front`` are the longest, since
@@ -642,10 +644,10 @@ bump feeds every strap of its rail under a 16 um pad. The specification's 3% of 
 the power of sustained decode. Static drop is linear in the current, so the
 sign-off check holds the workload's own power to 2.4%. The memories count 3 mW each
 for a 256x128 or 64x256 and 1.5 mW for a 128x64, 30 mW for the twelve memories at
-three lanes. In r10 the logic draws 18.3 mW at the workload (TT), so the block
-draws 48.3 mW.
+three lanes. In r12 the logic draws 12.5 mW at the workload (TT), so the block
+draws 42.5 mW (48.3 mW in r10, before the clock gates).
 
-Sign-off's ``power_mw`` is larger, 77.4 mW in r10, because it adds each memory's
+Sign-off's ``power_mw`` is larger, 71.6 mW in r12, because it adds each memory's
 figure (``macro_mw`` in ``signoff/latdec.limits.toml``) to the power of the memory's
 Liberty view, and the kit's placeholder views give 29.1 mW for the twelve. The
 ``ir`` check loads the grid with ``power_mw`` and holds it to 2.4%. The check is
@@ -694,8 +696,9 @@ branches, 20 um bands    8,966        83                   4                48,6
 branches, 5 um bands     8,969        80                   4                24,787
 ======================== ============ ==================== ================ ==========
 
-In r10 the chains hold 566 or 567 flops with four lockup latches in all, and the
-new order keeps these figures on the same placement. The counts follow the
+In r12, with the clock gates, the placement gives 8,742 hops within one branch,
+307 between branches and 4 between clocks. The chains hold 566 or 567 flops with
+four lockup latches in all, as in r10, and every chain ends on a ``clk`` flop. The counts follow the
 netlist and the placement, so they can move by a few flops from one run to the
 next. r10 was stitched before chains were held to ``clk`` ends, and its chains 0,
 1 and 15 end on ``reg_clk`` flops.
