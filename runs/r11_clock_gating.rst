@@ -119,34 +119,34 @@ Release 1.1 is r12. Its build is the fresh clone of ``979f1ea`` described above,
 ``make signoff`` took 2 h 22 min at ``NUM_THREADS=7`` beside r13, and ``signoff run
 --record`` and ``signoff run --release`` ran on it afterwards.
 
-========================================= ============ ============
-figure                                    r10          r12
-========================================= ============ ============
-cells after the ECO                       71,007       57,977
-cells at synthesis                        58,757       52,436
-cell area (um2)                           9,348        8,402
-hold buffers                              10,649       3,116
-  scan hops within one branch             4,536        1,817
-  scan hops between branches or clocks    3,994        200
-  lockup hops                             1            0
-  functional paths                        2,028        1,051
-  memory pins                             68           41
-  other                                   22           7
-logic power at the workload, TT (mW)      18.28        12.49
-  clock network (mW)                      6.34         4.44
-  sequential cells (mW)                   7.75         4.26
-  combinational cells (mW)                4.19         3.79
-leakage outside the memories (mW)         0.098        0.129
-sign-off ``power_mw`` (mW)                77.42        71.63
-block power, specification's memories     48.28        42.49
-setup slack, SS (ps)                      +12.9        -4.0
-hold slack, FF (ps)                       +15.6        +12.1
-clk insertion SS / TT / FF (ps)           309.7 / 252.8 / 224.9   353.8 / 291.5 / 260.2
-clock slew at TT (ps)                     55.0         212.0
-IR drop VDD (%)                           1.56         1.52
-wire length (um)                          527,735      474,072
-SLVT share                                4.2%         5.2%
-========================================= ============ ============
+====================================== ====================== ======================
+figure                                 r10                    r12
+====================================== ====================== ======================
+cells after the ECO                    71,007                 57,977
+cells at synthesis                     58,757                 52,436
+cell area (um2)                        9,348                  8,402
+hold buffers                           10,649                 3,116
+  scan hops within one branch          4,536                  1,817
+  scan hops between branches or clocks 3,994                  200
+  lockup hops                          1                      0
+  functional paths                     2,028                  1,051
+  memory pins                          68                     41
+  other                                22                     7
+logic power at the workload, TT (mW)   18.28                  12.49
+  clock network (mW)                   6.34                   4.44
+  sequential cells (mW)                7.75                   4.26
+  combinational cells (mW)             4.19                   3.79
+leakage outside the memories (mW)      0.098                  0.129
+sign-off ``power_mw`` (mW)             77.42                  71.63
+block power, specification's memories  48.28                  42.49
+setup slack, SS (ps)                   +12.9                  -4.0
+hold slack, FF (ps)                    +15.6                  +12.1
+clk insertion SS / TT / FF (ps)        309.7 / 252.8 / 224.9  353.8 / 291.5 / 260.2
+clock slew at TT (ps)                  55.0                   212.0
+IR drop VDD (%)                        1.56                   1.52
+wire length (um)                       527,735                474,072
+SLVT share                             4.2%                   5.2%
+====================================== ====================== ======================
 
 Hold buffers are counted by ``make hold-table`` (the tables of r10 and r12 in
 ``runs/``), power by sign-off's ``power`` check, insertion by
