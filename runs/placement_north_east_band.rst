@@ -66,22 +66,21 @@ Trials
 * flip: ``u_cdf_mem[1]`` placed MY at the same spot, so that its pins face east
   towards lane 1.
 
-===================================== =================================== ====================== ==========
-figure                                r10                                 d050                   flip
-===================================== =================================== ====================== ==========
-worst setup slack (ps)                -183.4                              -79.1                  -212.1
-total negative slack (ns)             -4.301                              -1.343                 -14.683
-worst path group                      lane 2                              lane 1, 0              ``iss_x``
-                                       param_est param_est
-HPWL after detailed placement (um)    410,520                             429,853                398,503
-placer's weighted routing congestion  1.013                               1.009                  0.968
-NE region density                     16.1%                               24.5%                  16.8%
-lane 0 slot_s1 to symbol (ps / um)    +69.0 / 48 +51.7 / 87 +77.8 / 47
-lane 1 slot_s1 to symbol (ps / um)    -61.9 / 212 -48.1 / 193 +22.6 / 44
-lane 2 slot_s1 to symbol (ps / um)    +7.1 / 82                           -69.3 / 123 +2.8 / 94
-lane 1 own nets, total HPWL (um)      34,918                              33,754                 26,371
-lane 1 nets over 50 um                119                                 82                     18
-===================================== =================================== ====================== ==========
+====================================== ================== ==================== ============
+figure                                 r10                d050                 flip
+====================================== ================== ==================== ============
+worst setup slack (ps)                 -183.4             -79.1                -212.1
+total negative slack (ns)              -4.301             -1.343               -14.683
+worst path group                       lane 2 param_est   lane 1, 0 param_est  ``iss_x``
+HPWL after detailed placement (um)     410,520            429,853              398,503
+placer's weighted routing congestion   1.013              1.009                0.968
+NE region density                      16.1%              24.5%                16.8%
+lane 0 slot_s1 to symbol (ps / um)     +69.0 / 48         +51.7 / 87           +77.8 / 47
+lane 1 slot_s1 to symbol (ps / um)     -61.9 / 212        -48.1 / 193          +22.6 / 44
+lane 2 slot_s1 to symbol (ps / um)     +7.1 / 82          -69.3 / 123          +2.8 / 94
+lane 1 own nets, total HPWL (um)       34,918             33,754               26,371
+lane 1 nets over 50 um                 119                82                   18
+====================================== ================== ==================== ============
 
 The lower density fills the region to 24.5%, mostly with ``u_ctx_fetch``, and the
 top 20 um stay below 9%. It lengthens the wire by 4.7% and slows the lane 2 path by
