@@ -198,7 +198,7 @@ What was run
   again. ``test=mbist_fault`` plants a
   stuck bit at one address of each memory in turn, checks the reading in the
   table above, and ends with a run that reads 0x0001.
-* The sign-off run r10 ran ``test=tap``, ``test=mbist`` and ``test=mbist_fault``,
+* The sign-off runs r10 and r12 ran ``test=tap``, ``test=mbist`` and ``test=mbist_fault``,
   which share one bench run, on the synthesized and on the final netlist, and all
   passed. The cycle counts above were not taken on the netlists.
 * The stuck bits are planted in the testbench's models of the memories. No other
