@@ -117,7 +117,17 @@ Release run
 
 Release 1.1 is r12. Its build is the fresh clone of ``979f1ea`` described above,
 ``make signoff`` took 2 h 22 min at ``NUM_THREADS=7`` beside r13, and ``signoff run
---record`` and ``signoff run --release`` ran on it afterwards.
+--record`` and ``signoff run --release`` ran on it afterwards, the release run with
+the open list of the final commit. ``make handoff RUN=r12`` wrote the views (manifest
+commit ``b065b14``, clean tree). The release run's verdict:
+
+::
+
+    FAIL  slack        81 of 84 items passed
+    FAIL  clocks       40 of 44 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF FAIL latdec (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
 
 ====================================== ====================== ======================
 figure                                 r10                    r12
