@@ -83,7 +83,7 @@ run_openroad = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(S
 
 .PHONY: all ci signoff synth floorplan-init floorplan macros pins taps pdn scan-swap global-place \
 	scan-stitch detail-place place check-floorplan place-survey block-power ci-flow ci-model ci-function \
-	ci-fourstate ci-early clock-gating-table clean
+	ci-fourstate ci-early clock-gating-table flow-signoff-table clean
 
 all: place
 
@@ -211,6 +211,17 @@ clock-gating-table:
 	  { echo "clock-gating-table: give RUN, REGISTERS and POWER"; exit 1; }
 	$(PYTHON) scripts/clock_gating_table.py --run $(RUN) --registers $(REGISTERS) --power $(POWER) \
 	  --work build/clock_gating --out runs/clock_gating_$(RUN).rst
+
+# FLOW AND SIGN-OFF SLACK
+# The worst 50 setup (SS) and hold (FF) endpoints of each mode of a sign-off run, beside their slack
+# in the flow's last timing of final.odb, as in make flow-signoff-table RUN=r12. The flow session
+# runs on two threads.
+SIGNOFF_RUN_DIR ?= build/signoff/release
+
+flow-signoff-table:
+	@test -n "$(RUN)" || { echo "flow-signoff-table: name the run, as in make flow-signoff-table RUN=r12"; exit 1; }
+	$(PYTHON) scripts/flow_signoff_timing.py --run $(RUN) --signoff $(SIGNOFF_RUN_DIR) --config $(SIGNOFF_CONFIG) \
+	  --threads 2 --work build/flow_signoff/$(RUN) --out runs/flow_signoff_timing_$(RUN).rst
 
 clean:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.txt $(FLOW_DIR)/*.constr \
