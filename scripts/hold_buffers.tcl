@@ -326,10 +326,11 @@ if {$step eq "slack"} {
 
   if {$stage eq "eco"} {
     load_corners [file tail [need_file $flow_dir/6_1_fill.odb]]
-    read_tree_constraints
+    set_tree_wire_rc
     foreach corner {ss ff} {
       read_spef -corner $corner [need_file $flow_dir/6_1_fill.spef]
     }
+    read_tree_constraints
     foreach name $own {
       if {[[block] findInst $name] ne "NULL"} {
         fail "$name is already in 6_1_fill.odb"
@@ -337,7 +338,7 @@ if {$step eq "slack"} {
     }
   } else {
     load_corners [file tail [need_file $flow_dir/[dict get $stage_db $stage]]]
-    read_tree_constraints
+    set_tree_wire_rc
     foreach name $own {
       if {[[block] findInst $name] eq "NULL"} {
         fail "$stage: $name is not in [dict get $stage_db $stage]"
@@ -357,6 +358,7 @@ if {$step eq "slack"} {
     }
     puts "$stage: removed [llength $own], [format %d $remaining] earlier hold buffers kept"
     estimate_parasitics -placement
+    read_tree_constraints
   }
 
   set saved $flow_dir

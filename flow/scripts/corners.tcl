@@ -12,16 +12,24 @@ proc load_corners {name {corners {ss ff}}} {
   }
 }
 
-# Port budgets count from the built tree, so the flow SDC is read with the tree marked as built.
+# Estimates take the kit's layer values, and clock wires the tree's layer.
+proc set_tree_wire_rc {} {
+  source $::env(RC_TCL)
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+}
+
+# Port budgets count from the mean clock arrival of the built tree, which the SDC measures on the
+# parasitics in place when it is read. Every stage after the tree reads it once its parasitics are
+# loaded, and again after it inserts cells. r12's ECO read it before extraction and picked a
+# reference register 4.7 ps earlier than sign-off's, which hid a 4.2 ps setup miss on ft_valid.
 # scan_en and test_mode hold one value in every sign-off mode, but the flow SDC times them at the
 # core period, where test_mode to ft_ready alone misses by 0.58 ns. Their setup paths are left out
 # here and their hold paths kept.
 proc read_tree_constraints {} {
   set ::clock_tree_built 1
-  read_constraints
+  read_sdc $::env(FLOW_SDC)
   set_false_path -setup -from [get_ports {scan_en test_mode}]
   set_propagated_clock [all_clocks]
-  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 }
 
 proc corner_slack {corner side} {
@@ -36,8 +44,9 @@ proc corner_tns {corner} {
 proc report_corners {stage {corners {ss ff}}} {
   set fh [open $::flow_dir/reports/${stage}_timing.txt w]
   foreach corner $corners {
-    set line [format "%s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $stage $corner \
-      [expr {min(0.0, [corner_slack $corner max])}] [corner_tns $corner] [corner_slack $corner min]]
+    set line [format "%s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f mean_clk_ps %.1f" $stage $corner \
+      [expr {min(0.0, [corner_slack $corner max])}] [corner_tns $corner] [corner_slack $corner min] \
+      [mean_clock_arrival clk $corner]]
     puts $line
     puts $fh $line
   }

@@ -144,8 +144,9 @@ foreach pin $memory_clock_pins {
 detailed_placement
 
 # TIMING REPAIR
-read_tree_constraints
+set_tree_wire_rc
 estimate_parasitics -placement
+read_tree_constraints
 report_corners cts_tree
 report_clock_latency -clocks clk > $flow_dir/reports/cts_latency.txt
 
@@ -160,6 +161,7 @@ detailed_placement
 check_placement -verbose
 connect_supplies
 estimate_parasitics -placement
+read_tree_constraints
 
 # CLOCK WIRING RULE
 # Double spacing on the trunk and every clock net that drives only tree cells. The width stays

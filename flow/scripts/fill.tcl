@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 load_corners 5_2_route.odb
-read_tree_constraints
 
 # FILLER CELLS
 filler_placement $::env(FILL_CELLS)
@@ -20,6 +19,7 @@ write_spef $flow_dir/6_1_fill.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $flow_dir/6_1_fill.spef
 }
+read_tree_constraints
 report_corners fill
 report_clock_latency -clocks {clk reg_clk tck} > $flow_dir/reports/fill_latency.txt
 report_checks -path_delay max -group_path_count 5 -format end > $flow_dir/reports/fill_endpoints.txt

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 load_corners 4_cts.odb
-read_tree_constraints
+set_tree_wire_rc
 set_dont_use $::env(GPL_DONT_USE)
 
 # LAYERS
@@ -33,6 +33,7 @@ if {[llength [[block] getInsts]] != $cells} {
 
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
+read_tree_constraints
 report_corners grt_routed
 
 # REPAIR AT GLOBAL ROUTE
@@ -53,6 +54,7 @@ check_placement -verbose
 connect_supplies
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -allow_congestion
 estimate_parasitics -global_routing
+read_tree_constraints
 
 write_checkpoint 5_1_grt.odb
 
