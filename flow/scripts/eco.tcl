@@ -2,21 +2,23 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 load_corners 6_1_fill.odb
-read_tree_constraints
+set_tree_wire_rc
 set_dont_use $::env(GPL_DONT_USE)
 set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
 set reports $flow_dir/reports
-
-# EXTRACTED PARASITICS
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/6_2_eco_before.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $flow_dir/6_2_eco_before.spef
-}
-report_corners eco_before
 
-# REPAIR
+# The block is timed on its extracted wires, with the SDC read after them.
+proc time_routed_block {spef stage} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  read_tree_constraints
+  report_corners $stage
+}
+
 proc cell_state {} {
   set state [dict create]
   foreach inst [[block] getInsts] {
@@ -25,108 +27,127 @@ proc cell_state {} {
   return $state
 }
 
-remove_fillers
-set before [cell_state]
-global_route -start_incremental
-
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-
-# FAR-PIN SLEW
-# repair_design judges wires by its own estimate, so a net whose routed wire degrades the slew
-# only at its far loads escapes it (r09: 16 pins of one net at 0.340 ns against 0.32 at SS).
-# Pins over the limit less the slew margin on the extracted block are driven from a buffer
-# halfway between their driver and their centroid, which halves the wire on either side.
-set slew_limit [expr {$::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-set_max_transition $slew_limit [current_design]
-set report_file $reports/eco_far_slew.txt
-report_check_types -max_slew -violators -corner ss > $report_file
-set fh [open $report_file]
-set far_loads [dict create]
-while {[gets $fh line] >= 0} {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set pin [get_pins $name]
-  if {[get_property $pin direction] ne "input"} {
-    continue
-  }
-  dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
+proc converged {} {
+  return [expr {[corner_slack ss max] >= $::env(ECO_SETUP_TARGET) &&
+    min([corner_slack ss min], [corner_slack ff min]) >= $::env(ECO_HOLD_TARGET)}]
 }
-close $fh
 
+time_routed_block $flow_dir/6_2_eco_before.spef eco_before
+set slew_limit [expr {$::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+
+# ROUNDS
+# Each round repairs on extracted wires that include the cells of the rounds before it: insert,
+# legalize, route, extract, time. Rounds stop once setup and hold reach their targets.
 set far_buffers 0
-dict for {net_name pins} $far_loads {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  if {$round > 1 && [converged]} {
+    break
   }
-  set count [llength $pins]
-  set x [expr {$x / $count}]
-  set y [expr {$y / $count}]
-  set net [get_nets $net_name]
-  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found driver_x driver_y
-      set x [expr {($x + $driver_x) / 2.0}]
-      set y [expr {($y + $driver_y) / 2.0}]
+  remove_fillers
+  set before [cell_state]
+  global_route -start_incremental
+
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+  # FAR-PIN SLEW
+  # repair_design judges wires by its own estimate, so a net whose routed wire degrades the slew
+  # only at its far loads escapes it (r09: 16 pins of one net at 0.340 ns against 0.32 at SS).
+  # Pins over the limit less the slew margin on the extracted block are driven from a buffer
+  # halfway between their driver and their centroid, which halves the wire on either side.
+  set_max_transition $slew_limit [current_design]
+  set report_file $reports/eco_far_slew_$round.txt
+  report_check_types -max_slew -violators -corner ss > $report_file
+  set fh [open $report_file]
+  set far_loads [dict create]
+  while {[gets $fh line] >= 0} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  close $fh
+
+  dict for {net_name pins} $far_loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set count [llength $pins]
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set net [get_nets $net_name]
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+        set x [expr {($x + $driver_x) / 2.0}]
+        set y [expr {($y + $driver_y) / 2.0}]
+      }
+    }
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net -load_pins $pins \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_slew_$far_buffers -net_name eco_slew_net_$far_buffers
+    puts "far-pin slew: $count loads of $net_name on eco_slew_$far_buffers"
+    incr far_buffers
+  }
+  puts "far-pin slew: $far_buffers buffers after round $round"
+
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  report_hold_before eco $::env(ECO_HOLD_MARGIN)
+  if {$round > 1} {
+    file rename -force $reports/eco_hold_before.txt $reports/eco_hold_before_$round.txt
+  }
+  repair_hold_paths $::env(ECO_HOLD_MARGIN)
+
+  # Unchanged cells are locked while the new and resized ones are legalized.
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net -load_pins $pins \
-    -location [list [microns $x] [microns $y]] \
-    -buffer_name eco_slew_$far_buffers -net_name eco_slew_net_$far_buffers
-  puts "far-pin slew: $count loads of $net_name on eco_slew_$far_buffers"
-  incr far_buffers
-}
-puts "far-pin slew: $far_buffers buffers"
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-report_hold_before eco $::env(ECO_HOLD_MARGIN)
-repair_hold_paths $::env(ECO_HOLD_MARGIN)
-
-# Unchanged cells are locked while the new and resized ones are legalized.
-set locked {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  check_placement -verbose
 
-set touched 0
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr touched
+  set touched 0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      incr touched
+    }
   }
-}
-puts "ECO cells: [expr {[llength [[block] getInsts]] - [dict size $before]}] added, $touched new, resized or moved"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  puts "ECO round $round cells: [expr {[llength [[block] getInsts]] - [dict size $before]}] added, $touched new, resized or moved"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
 
-# ROUTING
-# Every signal net loses its wires and keeps its guides. With only the touched nets
-# unrouted, the router's search on the routed block grew to 936,150 markers and did not
-# converge; from the guides it routes the whole block as the route stage does.
-foreach net [[block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # Every signal net loses its wires and keeps its guides. With only the touched nets
+  # unrouted, the router's search on the routed block grew to 936,150 markers and did not
+  # converge; from the guides it routes the whole block as the route stage does.
+  foreach net [[block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_drc.rpt -verbose 1
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-connect_supplies
-check_placement -verbose
+  filler_placement $::env(FILL_CELLS)
+  connect_supplies
+  check_placement -verbose
+
+  time_routed_block $flow_dir/6_2_eco.spef eco_round_$round
+}
+puts "ECO rounds run: [expr {$round - 1}] of $::env(ECO_ROUNDS)"
 
 write_checkpoint 6_2_eco.odb
 write_def $flow_dir/6_2_eco.def
@@ -140,11 +161,6 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 puts "ECO router violations: $violations"
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/6_2_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $flow_dir/6_2_eco.spef
-}
 report_corners eco
 report_checks -path_delay max -group_path_count 5 -format end > $reports/eco_endpoints.txt
 report_checks -path_delay min -group_path_count 5 -format end >> $reports/eco_endpoints.txt
