@@ -405,26 +405,26 @@ Modes
 Floorplan
 ---------
 
-The outline is fixed by the flow's settings. ``FLOORPLAN_CORE_WIDTH`` and
-``FLOORPLAN_CORE_HEIGHT`` give a core of 244.026 x 164.160 um, and
-``FLOORPLAN_MARGIN`` adds 2.16 um on each side, so the die is 248.346 x
-168.480 um (41,841 um2, against the goal of at most 41,842 um2). The width is a
-whole number of sites (0.054 um). The height is a whole number of 2.16 um steps, a
-multiple of both the row height (0.27 um) and the M4 track pitch (0.048 um), so
-that memories flush with the north and south edges keep their pins on track. The
-floorplan script stops on a size off these steps.
+The outline is set by the flow's settings. ``FLOORPLAN_CORE_WIDTH`` and
+``FLOORPLAN_CORE_HEIGHT`` give a core of 241.164 x 159.840 um, and
+``FLOORPLAN_MARGIN`` adds 2.16 um on each side, so the die is 245.484 x 164.160 um
+(40,299 um2, against the goal of at most 41,842 um2). The width is a whole number
+of sites (0.054 um). The height is a whole number of 2.16 um steps, a multiple of
+both the row height (0.27 um) and the M4 track pitch (0.048 um), so that memories
+flush with the north and south edges keep their pins on track. The floorplan
+script stops on a size off these steps.
 
-Up to r08 the floorplan script sized the core from the synthesis area, so that
-standard cells and memories filled 52% of it in a 3:2 outline. From r09 on it takes
-r08's core from the settings, and a new synthesis moves the utilization but not
-the die. The floorplan check holds die and core to the settings within 0.5 nm, and
-the utilization at the floorplan to 52% within one point
-(``CHECK_UTILIZATION_TOLERANCE``). In r10 synthesis gave 7,512 um2 of cells and the
-twelve memories take 13,135 um2, which fill 51.5% of the 40,059 um2 core. Clock
-gating took the enable multiplexers out of 4,070 flops, and at the same outline
-synthesis gives 6,908 um2, a start of 50.0%. We keep the released outline, so the
-check lists the utilization as open (``signoff/pending``). A 52% start would need
-a die of about 40,300 um2.
+The core is sized so that standard cells and memories fill 52% of it at the
+floorplan, in a 3:2 outline. With clock gating, synthesis gives 6,908 um2 of cells
+and the twelve memories take 13,135 um2, 20,044 um2 together, so the core needs
+20,044 / 0.52 = 38,545 um2. At 3:2 that is 240.4 x 160.3 um. We round the height
+down to 74 steps (159.840 um) and take the width that keeps the area, 4,466 sites
+(241.164 um), so the core is 38,548 um2, 1.509:1, and the start is 52.0%. The
+floorplan check holds die and core to the settings within 0.5 nm, and the
+utilization at the floorplan to 52% within one point
+(``CHECK_UTILIZATION_TOLERANCE``). Releases 1.0 and 1.1 up to r12 used a core of
+244.026 x 164.160 um, sized for the netlist before clock gating, in which the
+gated netlist starts at 50.0%.
 
 Memories are placed unrotated or mirrored only (R0, MX, MY, R180), because the
 kit's transistors have one gate direction. Every signal pin of a memory is on its
