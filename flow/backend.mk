@@ -7,7 +7,7 @@ FINAL_STAGE ?= eco
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export GDS_FILES = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
-export $(filter FAST_LIB TYPICAL_LIB MACRO_HALO HOLD_CELLS CTS_% GRT_% DRT_% FILL_% ECO_% GDS_% VIEWS_% CHECK_CLOCK_%,$(.VARIABLES))
+export $(filter FAST_LIB TYPICAL_LIB MACRO_HALO HOLD_CELLS CTS_% GRT_% DRT_% FILL_% ECO_% GDS_% VIEWS_% CHECK_CLOCK_% TREE_%,$(.VARIABLES))
 
 CTS_OUT = $(FLOW_DIR)/4_cts.odb
 GRT_OUT = $(FLOW_DIR)/5_1_grt.odb
@@ -30,17 +30,34 @@ KEY_fill = $(call stage_key,$(SCRIPTS)/fill.tcl $(BACKEND_SCRIPTS) $(ROUTE_OUT),
 KEY_eco = $(call stage_key,$(SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS) $(FILL_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER GRT_% DRT_% FILL_% ECO_%))
 KEY_gds = $(call stage_key,$(SCRIPTS)/gds.py $(FINAL_DEF) $(FINAL_ODB),$(call settings,KLAYOUT_TECH GDS_% SC_LEF MACRO_LEF TECH_LEF))
 
-.PHONY: cts grt route fill final gds eco views layout-views scan-description check-clock handoff \
+.PHONY: cts grt route fill final gds eco views layout-views scan-description check-clock check-tree-routed handoff \
 	picture power-sources backend
+
+# CLOCK TREE CHECK
+# The tree and global-route stages stop the build when, on the stage's own estimate, a clk sink
+# arrives later than CHECK_CLOCK_LATENCY_PS less TREE_LATENCY_MARGIN_PS at any corner, or a clock
+# pin's slew at TT passes TREE_SLEW_LIMIT_PS less TREE_SLEW_MARGIN_PS.
+check_tree = @status=0; for corner in ss tt ff; do \
+	  CHECK_DB=$(1) CHECK_SPEF=$(2) CHECK_STAGE=$(3) CHECK_CORNER=$$corner \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/check_tree.tcl \
+	    > $(LOG_DIR)/check_tree_$(3)_$$corner.log 2>&1 & \
+	done; wait; \
+	for corner in ss tt ff; do \
+	  grep -E '^(tree|PASS|FAIL)' $(LOG_DIR)/check_tree_$(3)_$$corner.log || \
+	    { echo "FAIL $(3) $$corner: no result, see $(LOG_DIR)/check_tree_$(3)_$$corner.log"; status=1; }; \
+	  grep -q '^PASS' $(LOG_DIR)/check_tree_$(3)_$$corner.log || status=1; \
+	done; exit $$status
 
 cts: place
 	$(call run_stage,cts,$(CTS_OUT),$(call run_openroad,cts))
 	@cat $(FLOW_DIR)/reports/cts_timing.txt
+	$(call check_tree,$(CTS_OUT),$(FLOW_DIR)/4_cts_estimate_ss.spef,cts)
 
 grt: cts
 	$(call run_stage,global_route,$(GRT_OUT),$(call run_openroad,global_route))
 	@grep -B2 -A14 "Final congestion report" $(LOG_DIR)/global_route.log | tail -n 17 > $(FLOW_DIR)/reports/grt_overflow.txt
 	@cat $(FLOW_DIR)/reports/grt_timing.txt $(FLOW_DIR)/reports/grt_overflow.txt
+	$(call check_tree,$(GRT_OUT),$(FLOW_DIR)/5_1_grt_estimate_ss.spef,grt)
 
 route: grt
 	$(call run_stage,detail_route,$(ROUTE_OUT),$(call run_openroad,detail_route))
@@ -121,6 +138,10 @@ scan-description: final
 	$(call run_stage,scan_description,$(VIEWS_DIR)/latdec_scan.txt,FINAL_ODB=$(FINAL_ODB) \
 	  SCAN_DESCRIPTION=$(VIEWS_DIR)/latdec_scan.txt $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) \
 	  -exit $(HANDOFF_SCAN_SCRIPT))
+
+# The same figures on the routed block, from the ECO's extraction.
+check-tree-routed: final
+	$(call check_tree,$(FINAL_ODB),$(FLOW_DIR)/6_2_eco.spef,routed)
 
 check-clock:
 	@mkdir -p $(LOG_DIR)

@@ -21,18 +21,166 @@ foreach inst [macros] {
 # latest flop sat behind one, whose stage took 43 ps at SS, and the insertion delay reached
 # 352.6 ps. Each gate becomes CTS_GATE_CELL before the tree is built.
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set gates {}
 foreach inst [[block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
+    lappend gates $inst
   }
 }
+
+# GATE CLONES
+# One gate drives up to 64 flops spread over 70 um, and the builder gave such nets subtrees whose
+# leaf buffers stood up to 45 um from their flops (r12: 212 ps of slew, 60 ps of leaf wire). Its
+# estimate of those subtrees set the latency that every other branch was padded to. Each gate is
+# cloned instead, one copy for each cluster of at most CTS_GATE_SINKS flops within
+# CTS_GATE_DIAMETER, placed at the cluster's centre, so that the builder sees small compact nets.
+proc split_sinks {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $sinks]
+  if {$count < 2 || ($count <= $::env(CTS_GATE_SINKS) && max($width, $height) <= [dbu $::env(CTS_GATE_DIAMETER)])} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lsort -index 0 $sinks]]
+  set half [expr {$count / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+proc place_at_centre {inst sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x / [llength $sinks] - [$master getWidth] / 2}] \
+    [expr {$y / [llength $sinks] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set clones 0
+foreach gate $gates {
+  set output [$gate findITerm GCLK]
+  set net [$output getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list [$iterm getName] $x $y $iterm]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set parts [split_sinks $sinks]
+  place_at_centre $gate [lindex $parts 0]
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set clone [odb::dbInst_create [block] $gate_master "[$gate getName]_clone$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create [block] "[$net getName]_clone$index"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $part {
+      set iterm [lindex $sink 3]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    place_at_centre $clone $part
+    incr clones
+  }
+}
+puts "Clock gates: [llength $gates], clones added: $clones"
+connect_supplies
 detailed_placement
 
 # TREE
-# The builder balances the gated branches only when it finds them itself, from the clock ports.
+# Named clock nets get a tree and the nets behind the gates don't, so every gate drives its
+# flops directly and sits where a leaf buffer would.
 repair_clock_inverters
-clock_tree_synthesis -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_BUFFER) \
-  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+set tree_options [list -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_BUFFER) -sink_clustering_enable \
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
+  -apply_ndr none -dont_use_dummy_load]
+if {!$::env(CTS_GATE_TREES)} {
+  lappend tree_options -clk_nets {clk reg_clk tck}
+}
+clock_tree_synthesis {*}$tree_options
+
+# LEAF BUFFERS AT THEIR LOADS
+# The builder can leave a buffer far from the loads that it drives (r12: a gated leaf buffer 45 um
+# from its six flops). Every tree buffer more than CTS_BUFFER_RECENTRE from the centre of its loads
+# moves there, leaves first, so that the long wire is the one into the buffer and not the one
+# that fans out to the flops.
+proc tree_level {inst} {
+  set level 0
+  set frontier [list $inst]
+  while {[llength $frontier] && $level < 20} {
+    set next {}
+    foreach buffer $frontier {
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [string match clkbuf_* [$load getName]]} {
+          lappend next $load
+        }
+      }
+    }
+    if {![llength $next]} {
+      break
+    }
+    set frontier $next
+    incr level
+  }
+  return $level
+}
+
+set tree_buffers {}
+foreach inst [[block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend tree_buffers [list [tree_level $inst] [$inst getName] $inst]
+  }
+}
+set moved 0
+foreach entry [lsort -integer -index 0 [lsort -index 1 $tree_buffers]] {
+  set inst [lindex $entry 2]
+  set output [$inst findITerm Y]
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [$iterm getName] $x $y]
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set x [expr {$x + [$master getWidth] / 2}]
+  set y [expr {$y + [$master getHeight] / 2}]
+  set old [list $x $y]
+  place_at_centre $inst $loads
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x + [$master getWidth] / 2 - [lindex $old 0]) + abs($y + [$master getHeight] / 2 - [lindex $old 1])}]
+  if {$distance <= [dbu $::env(CTS_BUFFER_RECENTRE)]} {
+    $inst setLocation [expr {[lindex $old 0] - [$master getWidth] / 2}] [expr {[lindex $old 1] - [$master getHeight] / 2}]
+  } else {
+    incr moved
+  }
+}
+puts "Tree buffers moved to their loads: $moved of [llength $tree_buffers]"
+detailed_placement
 
 # TRUNK
 # clk enters at the middle of the south edge. A root buffer at the port drives the trunk north
@@ -131,7 +279,10 @@ foreach pin $memory_clock_pins {
     puts [format "%s on %s, %.1f um from its buffer" [$inst getName] [$best getName] [microns $best_distance]]
     continue
   }
-  set parent [[signal_input [[driver $best] getInst]] getNet]
+  set parent $best
+  for {set level 0} {$level < $::env(CTS_MACRO_CLIMB)} {incr level} {
+    set parent [[signal_input [[driver $parent] getInst]] getNet]
+  }
   $pin connect $parent
   set side [expr {[$inst getOrient] in {MY R180} ? 1 : -1}]
   set box [$inst getBBox]
@@ -214,6 +365,10 @@ foreach net [concat [list [[block] findNet clk]] [clock_nets [list $trunk_net [[
 puts "Clock nets with the double rule: $ruled"
 
 write_checkpoint 4_cts.odb
+
+# The tree check reads the stage's last estimate. One set of wire values serves every corner, so
+# the slow corner's file serves the check's three.
+estimate_parasitics -placement -spef_file $flow_dir/4_cts_estimate.spef
 
 # REPORTS
 report_corners cts

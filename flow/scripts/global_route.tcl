@@ -57,6 +57,7 @@ estimate_parasitics -global_routing
 read_tree_constraints
 
 write_checkpoint 5_1_grt.odb
+estimate_parasitics -global_routing -spef_file $flow_dir/5_1_grt_estimate.spef
 
 # REPORTS
 report_corners grt
