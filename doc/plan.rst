@@ -469,34 +469,112 @@ memory*.
 Clocking
 --------
 
-``clk`` enters at the middle of the south edge, and the tree's trunk runs on M5 to
-M7 with a non-default rule to the die centre, about 84 um. The insertion delay is
-at most 350 ps in ``func`` at every corner, counted to every flop and memory clock
-pin, so that the block balances with its neighbours on the chip's tree. The
-memories' clock pins are hung on the register tree after it is built, and may run
-up to about 50 ps early, which eases their 50 ps hold on the address and data pins.
-``reg_clk`` and ``tck`` have their own small trees. Scan enable reaches every
+``clk`` enters at the middle of the south edge. The insertion delay is at most
+350 ps in ``func`` at every corner, counted to every flop, memory and clock gate
+pin, so that the block balances with its neighbours on the chip's tree. Clock-pin
+slew is at most 60 ps at TT, and every register on a port path must see ``clk``
+within 58.8 ps (5% of the period) of the mean arrival that the port budgets count
+from. ``reg_clk`` and ``tck`` have their own small trees. Scan enable reaches every
 flop through a buffer tree of two levels.
 
-Every clock gate is an ``ICGx1`` cell in the RTL, whose test enable is ``scan_en``,
-so that shift clocks every flop. The flow turns each gate into an ``ICGx2`` SLVT
-cell before the tree is built, since the gated branches hold the latest flops and
-an ``ICGx1`` stage took 43 ps at SS. The tree builder still pads the gated
-branches with delay buffers by its own wire estimate, and a leaf buffer of the
-neighbour words stands 45 um from its flops, so in r12 the latest flop is 353.8 ps
-late at SS and 46 clock pins exceed 60 ps of slew at TT (see the run record of r11
-to r13). ``jtag_tap`` keeps its own flops off scan, and
-every other flop is on one of 16 chains.
+The tree has these levels, from the port down. The figures are the tree stage's
+own estimate of stage delay and output slew in the trial that chose this
+structure (SS and TT). The run record of each release gives the same figures at
+the tree stage, after global routing and on the routed block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 19 19
+
+   * - level
+     - cells and where they stand
+     - SS delay, slew
+     - TT delay, slew
+   * - root
+     - ``BUFx16f`` SLVT at the port, driving the tops of both trees about 60 um away
+     - 21 ps, 16 ps
+     - 15 ps, 10 ps
+   * - gate tree, 4 levels
+     - ``BUFx12f`` SLVT in an H-tree over the clock gates and the memories
+     - 28-42 ps, up to 55 ps
+     - 21-33 ps, up to 41 ps
+   * - gate tree leaves
+     - ``BUFx12f`` SLVT, each driving up to 8 clock gates within 30 um
+     - 26-38 ps, up to 43 ps
+     - 21-32 ps, up to 39 ps
+   * - clock gates
+     - ``ICGx4`` SLVT, one for each cluster of up to 16 flops within 20 um, at the
+       cluster's centre, driving the flops directly
+     - 27-37 ps, up to 34 ps
+     - 21-29 ps, up to 26 ps
+   * - register tree
+     - ``BUFx12f`` SLVT, a buffer under the root and an H-tree of 4 levels and leaves
+       over the ungated flops
+     - 21-33 ps a level, up to 42 ps
+     - 16-26 ps a level, up to 32 ps
+   * - memories
+     - on the gate tree's leaf net nearest their clock pin within 20 um, or a
+       ``BUFx12f`` beside the pin on the net two levels above that leaf
+     - 13 ps of wire, 45 ps
+     - 13 ps of wire, 38 ps
+
+A gated flop sees the root, five buffer levels and its gate. An ungated flop sees
+the root, six buffer levels and its leaf, so both run through seven stages and the
+two trees meet without delay buffers. The trial's estimate put the latest ``clk``
+sink at 269 ps (SS), 210 ps (TT) and 184 ps (FF), the latest gate pin at 235 ps
+(SS) and the worst clock-pin slew at 49 ps (TT), at a gate's clock pin. That leaves
+about 80 ps at SS for the wires that routing adds.
+
+The synthesized netlist has one ``clock_gate`` for each gated register, whose
+flops the placer spreads over up to 70 um. The tree builder gave such a net a
+subtree whose leaf buffers stood as far as 45 um from their flops (r12: 212 ps of
+slew at TT and 60 ps of leaf wire), and it padded every other branch with delay
+buffers to the latency it estimated for the worst of them, about 85 ps at SS.
+So, before the tree is built, the flow splits each gate's flops by halving along
+the longer side of their box until a group holds at most 16 flops within 20 um
+(``CTS_GATE_SINKS``, ``CTS_GATE_DIAMETER``), and gives each group its own copy of
+the gate, with the same clock, enable and test enable, at the group's centre.
+The builder is given the three clock ports (``-clk_nets``), so it builds no tree
+below a gate. The gates join the gate tree as its sinks, clustered by up to 8
+within 30 um (``CTS_GATE_CLUSTER_SIZE``, ``CTS_GATE_CLUSTER_DIAMETER``), and
+the ungated flops form the register tree. After the builder, every tree buffer
+more than 10 um from the centre of its loads is moved there, leaves first, so that
+the long wire feeds the buffer and not its flops. The builder no longer inserts
+delay buffers on ``clk`` (it inserted 31 in r12 and 5 remain on ``reg_clk``).
+
+The memories' clock pins are taken off the net before the tree is built, since
+the builder would give them a tree of their own clocked well apart from the flops,
+and are hung on it afterwards. A memory clocked up to about 50 ps early eases its
+50 ps hold on the address and data pins.
+
+The tree stage and the global-route stage each check their result on their own
+estimate (``scripts/check_tree.tcl``, run by ``make cts`` and ``make grt``): the
+latest ``clk`` flop, memory and gate at SS, TT and FF, the worst clock-pin slew at
+TT and the worst offset of a port register from the mean. The build stops when
+one passes sign-off's bar less a margin: 10 ps on the insertion delay (340 ps),
+5 ps on slew (55 ps) and 5 ps on the port registers (53.8 ps). The margins cover
+what routing adds after global routing. A tree like r12's stops at the tree stage
+(369.6 ps at SS and 28 clock pins over 60 ps at TT on its estimate).
+
+``jtag_tap`` keeps its own flops off scan, and every other flop is on one of 16
+chains.
 
 Hold is repaired three times, each on the timing of its stage: after the tree to
 0 ps, after global routing to 5 ps and in the ECO, on the extracted block, to 15 ps,
-each on top of the 8 ps hold uncertainty. The ECO routes every net again, and the
-routed block read its worst hold slack 4.4 ps (r10) and 4.7 ps (r12) below the
-ECO's margin, so 15 ps leaves about 10 ps. Each repair inserts the kit's
+each on top of the 8 ps hold uncertainty. Each repair inserts the kit's
 ``HB4xp67`` delay cell (about 44 ps at FF), which the dont-use list bars for every
 other use. In r10 the margins were 10, 15 and 20 ps with ``BUFx2`` (15 ps), and
 the hold-buffer table of r10 in ``runs/`` shows that about 70% of its 10,649 hold
 buffers sat on paths that already met hold when their stage buffered them.
+
+The port budgets count from the mean clock arrival, which the SDC measures on the
+parasitics present when it is read. Every stage after the tree reads the flow SDC
+once its parasitics are in place and again after it inserts cells. Up to r12 the
+ECO read it before extraction and picked a reference register whose arrival on
+the extracted block was 4.7 ps off the mean, which hid a setup miss of 4.2 ps on
+``ft_valid`` that sign-off saw. The ECO repairs in rounds on extracted parasitics
+that include its own cells (insert, legalize, route, extract, time), up to
+``ECO_ROUNDS`` = 2, and stops once setup and hold reach 10 ps.
 
 Clock gating
 ------------
@@ -604,9 +682,9 @@ tile-end drop). A gate samples its enable while ``clk`` is low and needs it
 before the rising edge at its own clock pin, which the tree reaches one or two
 buffer stages ahead of the gated flops. So an enable path has about 60 to 100 ps
 less than a path between flops, and the gates' setup checks are timed with every
-other path in every mode and corner. The gates stand on the ungated ``clk`` tree
-beside the existing ones, the tree builder places a subtree under each gate, and
-the insertion delay limit of 350 ps counts through the gates to every flop.
+other path in every mode and corner. In the layout each gate is copied for every
+group of up to 16 of its flops (see *Clocking*), and the insertion delay limit of
+350 ps counts through the gates to every flop.
 
 None of the gated data words has a reset. A word is read only after it was
 written (a feature or neighbour word after its load step, a queue entry after its
