@@ -513,14 +513,16 @@ the tree stage, after global routing and on the routed block.
      - 21-33 ps a level, up to 42 ps
      - 16-26 ps a level, up to 32 ps
    * - memories
-     - on the gate tree's leaf net nearest their clock pin within 20 um, or a
-       ``BUFx12f`` beside the pin on the net two levels above that leaf
+     - on the leaf net of either tree whose buffer is nearest their clock pin within
+       20 um, or a ``BUFx12f`` beside the pin on the net two levels above that leaf
      - 13 ps of wire, 45 ps
      - 13 ps of wire, 38 ps
 
-A gated flop sees the root, five buffer levels and its gate. An ungated flop sees
-the root, six buffer levels and its leaf, so both run through seven stages and the
-two trees meet without delay buffers. The trial's estimate put the latest ``clk``
+A gated flop sees the root, four levels of the gate tree, its leaf and its gate.
+An ungated flop sees the root, the register tree's top buffer, four levels and its
+leaf. Both run through seven stages, and the builder inserts no delay buffer on
+``clk``, but the gate tree's stages carry more load, so gated flops arrive about 30
+to 60 ps after ungated ones at SS on the trial's estimate. The trial's estimate put the latest ``clk``
 sink at 269 ps (SS), 210 ps (TT) and 184 ps (FF), the latest gate pin at 235 ps
 (SS) and the worst clock-pin slew at 49 ps (TT), at a gate's clock pin. That leaves
 about 80 ps at SS for the wires that routing adds.
@@ -550,7 +552,9 @@ and are hung on it afterwards. A memory clocked up to about 50 ps early eases it
 The tree stage and the global-route stage each check their result on their own
 estimate (``scripts/check_tree.tcl``, run by ``make cts`` and ``make grt``): the
 latest ``clk`` flop, memory and gate at SS, TT and FF, the worst clock-pin slew at
-TT and the worst offset of a port register from the mean. The build stops when
+TT and the worst offset of a port register from the mean, each register taken at
+the midpoint of its early and late latency as the mean is. A clock pin without an
+arrival, or fewer than the twelve memories on the tree, fails it. The build stops when
 one passes sign-off's bar less a margin: 10 ps on the insertion delay (340 ps),
 5 ps on slew (55 ps) and 5 ps on the port registers (53.8 ps). The margins cover
 what routing adds after global routing. A tree like r12's stops at the tree stage

@@ -45,6 +45,8 @@ set slowest [dict create]
 set late 0
 set slow 0
 set count 0
+set unclocked {}
+set kinds [dict create]
 foreach sink $sinks {
   lassign $sink kind pin
   set vertex [lindex [$pin vertices] 0]
@@ -54,9 +56,11 @@ foreach sink $sinks {
   }
   set edges [::clock_arrival::edges $vertex $edge max]
   if {![dict size $edges]} {
+    lappend unclocked [get_full_name $pin]
     continue
   }
   incr count
+  dict incr kinds $kind
   dict for {key seconds} $edges {
     lassign $key clock
     set latency [expr {$seconds * 1e12}]
@@ -75,7 +79,17 @@ foreach sink $sinks {
     incr slow
   }
 }
-if {!$count || ![dict exists $latest "clk register"]} {
+# Every clock pin must take a clock, and every memory must be on the tree.
+if {[llength $unclocked]} {
+  puts "FAIL $stage $corner: [llength $unclocked] clock pins without a clock arrival, first [lindex $unclocked 0]"
+  exit 1
+}
+set memories [llength [get_pins *u_macro/$::env(CTS_MACRO_CLOCK_PIN)]]
+if {![dict exists $kinds memory] || [dict get $kinds memory] != $memories || $memories != $::env(TREE_MEMORIES)} {
+  puts "FAIL $stage $corner: [expr {[dict exists $kinds memory] ? [dict get $kinds memory] : 0}] of $memories memory clock pins clocked, $::env(TREE_MEMORIES) expected"
+  exit 1
+}
+if {![dict exists $latest "clk register"]} {
   puts "FAIL $stage $corner: no clk sink has a propagated arrival"
   exit 1
 }
@@ -90,7 +104,8 @@ puts [format "tree %s %s sinks %d" $stage $corner $count]
 
 # PORT REGISTERS
 # Registers on port paths count their budgets from the mean arrival, and sign-off holds each to
-# TREE_PORT_SKEW_LIMIT_PS of it.
+# TREE_PORT_SKEW_LIMIT_PS of it. The mean and each register take the midpoint of early and late
+# latency, as the SDC's mean does.
 set port_skew_limit [expr {$::env(TREE_PORT_SKEW_LIMIT_PS) - $::env(TREE_PORT_SKEW_MARGIN_PS)}]
 set mean [mean_clock_arrival clk]
 set inputs {}
@@ -112,12 +127,13 @@ foreach sink $sinks {
   if {$kind ne "register" || [lsearch -sorted -exact $port_cells [get_full_name [get_cells -of_objects $pin]]] < 0} {
     continue
   }
-  dict for {key seconds} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
-    if {[lindex $key 0] ne "clk"} {
-      continue
-    }
+  set midway [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $midway clk]} {
+    continue
+  }
+  dict for {scene seconds} [dict get $midway clk] {
     incr port_count
-    set offset [expr {abs($seconds * 1e12 - $mean)}]
+    set offset [expr {abs([sta::time_sta_ui $seconds] - $mean)}]
     if {$offset > [lindex $worst_offset 0]} {
       set worst_offset [list $offset [get_full_name $pin]]
     }
