@@ -55,6 +55,22 @@ connect_supplies
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -allow_congestion
 estimate_parasitics -global_routing
 read_tree_constraints
+report_corners grt_repaired
+
+# SECOND SETUP PASS
+# The repaired nets, routed again, can read worse than the repair's own estimate (trial: +10.0 ps
+# in the repair, -23.0 ps once rerouted, on lane 1's rANS stage). A second setup repair works on
+# the rerouted block.
+if {[corner_slack ss max] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)
+  detailed_placement
+  check_placement -verbose
+  connect_supplies
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_setup.rpt -allow_congestion
+  estimate_parasitics -global_routing
+  read_tree_constraints
+}
 
 write_checkpoint 5_1_grt.odb
 estimate_parasitics -global_routing -spef_file $flow_dir/5_1_grt_estimate.spef
