@@ -180,6 +180,51 @@ foreach entry [lsort -integer -index 0 [lsort -index 1 $tree_buffers]] {
   }
 }
 puts "Tree buffers moved to their loads: $moved of [llength $tree_buffers]"
+
+# GATES OUT OF REACH
+# A gate's clock pin loads its net four times as much as a flop's. The builder's clusters can
+# leave one gate 20 um from a leaf buffer whose other loads stand within 8 um, and that pin then
+# had the worst slew of the block on the trial's global routes (55.5 ps at TT). Gates farther than
+# CTS_GATE_REACH from their driver get a buffer of their own at their centre,
+# fed from the driver's input net, so they keep the same depth.
+set reach [dbu $::env(CTS_GATE_REACH)]
+set far_gates [dict create]
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set source [driver [$clock_pin getNet]]
+  if {$source eq "NULL" || ![string match clkbuf_* [[$source getInst] getName]]} {
+    continue
+  }
+  lassign [$source getAvgXY] found source_x source_y
+  lassign [$clock_pin getAvgXY] found x y
+  if {abs($x - $source_x) + abs($y - $source_y) > $reach} {
+    dict lappend far_gates [[$source getInst] getName] [list [$clock_pin getName] $x $y $clock_pin]
+  }
+}
+set reach_buffers 0
+foreach name [lsort [dict keys $far_gates]] {
+  set source_inst [[block] findInst $name]
+  set input_net [[signal_input $source_inst] getNet]
+  foreach group [split_sinks [dict get $far_gates $name]] {
+    set buffer [odb::dbInst_create [block] [$source_inst getMaster] "clkbuf_reach_$reach_buffers"]
+    set net [odb::dbNet_create [block] "clknet_reach_$reach_buffers"]
+    $net setSigType CLOCK
+    [signal_input $buffer] connect $input_net
+    [$buffer findITerm Y] connect $net
+    foreach sink $group {
+      set pin [lindex $sink 3]
+      $pin disconnect
+      $pin connect $net
+    }
+    place_at_centre $buffer $group
+    incr reach_buffers
+  }
+}
+puts "Gates out of reach: [dict size $far_gates] leaf nets, $reach_buffers buffers added"
+connect_supplies
 detailed_placement
 
 # TRUNK
