@@ -158,12 +158,14 @@ The grid is fed from the bump array of the plan (*Power grid and IR drop*), and
 the block's IR drop holds only for that pattern over the block. The supply pins in
 the LEF are the M9 straps of VDD and VSS. The array is placed as follows:
 
-* 5 x 4 sites, centred on the die, at x = 24.2 + 50i um (i = 0 to 4) and
-  y = 9.2 + 50j um (j = 0 to 3) from the die's lower-left corner.
+* 5 x 3 sites, centred on the die, at x = 22.7 + 50i um (i = 0 to 4) and
+  y = 32.1 + 50j um (j = 0 to 2) from the die's lower-left corner. A fourth row
+  does not fit the 164.16 um height.
 * VDD at the lower-left site, and VDD and VSS on alternate sites from there.
 * Each bump moves sideways onto the nearest M9 strap of its rail, by 2.7 um at
   most, and feeds every strap of that rail under its pad, at points 4 um apart
-  along the straps. That gives 135 feed points for each rail.
+  along the straps. That gives 120 feed points for VDD (eight sites) and 105 for
+  VSS (seven sites).
 
 ``scripts/bump_sources.py`` draws these points from the grid of each build. With
 bumps elsewhere over the block the IR check must be run again with the chip's own

@@ -541,8 +541,14 @@ below a gate. The gates join the gate tree as its sinks, clustered by up to 8
 within 30 um (``CTS_GATE_CLUSTER_SIZE``, ``CTS_GATE_CLUSTER_DIAMETER``), and
 the ungated flops form the register tree. After the builder, every tree buffer
 more than 10 um from the centre of its loads is moved there, leaves first, so that
-the long wire feeds the buffer and not its flops. The builder no longer inserts
-delay buffers on ``clk`` (it inserted 31 in r12 and 5 remain on ``reg_clk``).
+the long wire feeds the buffer and not its flops. A gate's clock pin (2.35 fF)
+loads a net about four times as much as a flop's, and the builder's clusters can
+leave one gate 20 um from a leaf whose other gates stand within 8 um. Gates more
+than 12 um from their driver (``CTS_GATE_REACH``) get a buffer of their own at
+their centre, fed from the driver's input net, so they keep their depth. In the
+trial that took the worst gate pin's slew at TT from 48.9 to 43.4 ps on the tree
+stage's estimate, with 44 buffers. The builder no longer inserts delay buffers on
+``clk`` (it inserted 31 in r12 and 5 remain on ``reg_clk``).
 
 The memories' clock pins are taken off the net before the tree is built, since
 the builder would give them a tree of their own clocked well apart from the flops,
@@ -701,8 +707,10 @@ reset.
 In shift ``scan_en`` opens every gate, so every flop shifts on every shift clock.
 A gate's latch is transparent only while its clock is low, when the gated clock is
 low anyway, so a change of ``scan_en`` or of an enable never makes a glitch. It
-takes effect at the next rising edge if it meets the gate's setup time, which the
-shift and capture modes time like any other input. In capture ``scan_en`` is low and each gate follows its enable
+takes effect at the next rising edge if it meets the gate's setup time. The shift
+and capture modes hold ``scan_en`` by case analysis and do not time its change,
+so the tester rule below bounds it, and the flow SDC times ``scan_en`` to every
+gate at half a period. In capture ``scan_en`` is low and each gate follows its enable
 as decoded from the shifted-in state, so a gated register captures only where
 its enable is set. The tester lowers ``scan_en`` at least one shift period before
 the capture pulse, as the scan multiplexers need anyway. In ``bist`` the collars drive the memories, and
@@ -717,7 +725,9 @@ Power grid and IR drop
 ----------------------
 
 The block is fed from one bump array on a 50 um pitch with VDD and VSS on
-alternate sites, so the nearest bump of the same rail is 70.7 um away. The grid
+alternate sites, so the nearest bump of the same rail is 70.7 um away. Centred on
+the die, the array holds three rows of five sites (eight VDD, seven VSS), since a
+fourth row does not fit the 164.16 um height. The grid
 runs M1 and M2 rails, M5 and M6 straps, and an M7, M8 and M9 mesh, with a grid over
 each memory's M4 supply pins. M8 and M9 carry power only, so their straps are 1.6
 um wide every 5.4 um for each rail. Straps every 21.6 um dropped 3.9%, most of it
