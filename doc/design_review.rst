@@ -159,6 +159,75 @@ on the enables at the fast corner, the reset entry and exit cycle by cycle, or t
 chain rules. The insertion limit through the gates could not be checked from the
 plan and is measured in the run record.
 
+Clock tree review
+-----------------
+
+The plan's *Clocking* section, with the gate copies, the trees and the tree
+check, was reviewed against the plan's other sections, ``cts.tcl``, the tree
+check, the mode constraints and the users of ``clock_gate``, for failures at mode
+changes and against the section's budgets. The figures came from the trial that
+chose the structure, which stopped at the tree stage. No run was made for the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G8
+     - high
+     - The tree check's margins (10 ps, 5 ps, 5 ps) were not measured for this tree. r12's tree moved far more from its tree-stage estimate to the routed block (369.6 to about 337 ps at a memory, 91.4 to 212 ps of slew at TT).
+     - The release run reports the tree check's figures at the tree stage, after global routing and on the routed block (``make check-tree-routed``), and the run record compares them. The margins stay until that comparison shows the change.
+     - the release run's record and sign-off ``clocks``
+   * - G9
+     - high
+     - Gated flops trail ungated ones by 30 to 60 ps at SS. Port registers under ``ft_load``'s data gate copies are the latest sinks (``ftw_wdata[70]``, 269.3 ps), so the inputs into them need hold buffers at the tree stage (``ft_data`` at -64 ps before repair) and lose that delay from their setup.
+     - The ECO repairs setup on the extracted block with the SDC read after the parasitics, which r12 lacked. Balancing the trees by a stage is not done in this release.
+     - sign-off ``slack`` (setup on ``ft_*`` at SS) and the hold-buffer table's port class in the release run
+   * - G10
+     - medium
+     - The plan hung memories on the gate tree's leaves while the script takes the nearest leaf of either tree. Three memory buffers share one level-2 net, which then carries 52.5 fF at 54.7 ps of slew at SS, and a memory can run 90 ps before the flops that write it.
+     - The plan states the script's rule. A memory tap chosen from the arrival of its driving flops is not done in this release.
+     - sign-off ``slack`` (setup and hold at memory pins)
+   * - G11
+     - medium
+     - The check compared each port register's late latency with a mean taken at midpoints, about 13 ps too far off for a late register and too near for an early one.
+     - The check takes each register at its midpoint latency (trial, SS: 34.8 ps where the late latency read 53.4).
+     - the tree check at both stages
+   * - G12
+     - medium
+     - A clock pin without an arrival dropped out of the check, so a memory left off the tree passed.
+     - An unclocked register, memory or gate pin, or fewer than twelve memories on the tree, fails the check. A copy of the trial's tree database with ``u_wt_mem``'s clock pin disconnected fails it.
+     - the tree check in ``make cts`` and ``make grt``
+   * - G13
+     - medium
+     - The 80 gates become 632 ``ICGx4`` cells, whose clock pins switch on every edge. That adds about 1.3 pF of switching pin load (about 0.5 mW at TT) before their internal power, and the trial's power was not measured.
+     - Measured in the release run against r12 (logic power at most 14.6 mW). Smaller gates for small groups are not done in this release.
+     - sign-off ``power`` and ``make block-power`` in the release run
+   * - G14
+     - low
+     - *Clock gating* said shift and capture time a change of ``scan_en`` at the gates, but both modes hold ``scan_en`` by case analysis. The 552 copies add their test-enable pins to the scan enable tree after it was built.
+     - The tester rule stands as stated (``scan_en`` settles a shift period before the capture pulse). The flow SDC times ``scan_en`` to every gate at half a period, and repair buffers the enable net.
+     - the scan shift check on the final netlist (function only, not timed)
+   * - G15
+     - low
+     - The section counted the ungated path's leaf twice, and nothing would notice if the builder built a tree below a gate.
+     - The text counts both paths stage by stage. A gated net that drives a buffer is not checked by the flow.
+     - not covered
+
+The review found no fault with the copies' pin connections (clock, enable and test
+enable are the original's in every mode), the gates' behaviour at a change of
+``scan_en``, reset entry and exit through the gates, or the lockup hops from
+``reg_clk`` to ``clk`` under the shift-mode tester clock. It did not review the
+ECO's handling of the tree, ``reg_clk`` and ``tck`` against a budget (the plan
+gives none), enable setup slack at each copy, slew at buffer inputs (up to 59.3 ps
+at SS in the trial, which no check judges), or at-speed capture and self-test
+through the new memory taps.
+
 Open points
 -----------
 
