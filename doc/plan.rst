@@ -513,19 +513,20 @@ the tree stage, after global routing and on the routed block.
      - 21-33 ps a level, up to 42 ps
      - 16-26 ps a level, up to 32 ps
    * - memories
-     - on the leaf net of either tree whose buffer is nearest their clock pin within
-       20 um, or a ``BUFx12f`` beside the pin on the net two levels above that leaf
-     - 13 ps of wire, 45 ps
-     - 13 ps of wire, 38 ps
+     - a ``BUFx12f`` beside the clock pin, on the net one level above the leaf of
+       either tree whose buffer stands nearest the pin
+     - about 25 ps, up to 28 ps
+     - about 20 ps, up to 21 ps
 
 A gated flop sees the root, four levels of the gate tree, its leaf and its gate.
 An ungated flop sees the root, the register tree's top buffer, four levels and its
 leaf. Both run through seven stages, and the builder inserts no delay buffer on
 ``clk``, but the gate tree's stages carry more load, so gated flops arrive about 30
-to 60 ps after ungated ones at SS on the trial's estimate. The trial's estimate put the latest ``clk``
-sink at 269 ps (SS), 210 ps (TT) and 184 ps (FF), the latest gate pin at 235 ps
-(SS) and the worst clock-pin slew at 49 ps (TT), at a gate's clock pin. That leaves
-about 80 ps at SS for the wires that routing adds.
+to 60 ps after ungated ones at SS on the trial's estimate. The trial's tree-stage estimate put the latest ``clk`` sink at 273.7 ps (SS),
+221.3 ps (TT) and 195.7 ps (FF), the latest gate pin at 242.3 ps (SS) and the
+worst clock-pin slew at 33.7 ps (TT, a flop), and its global-route estimate at
+290.1, 234.8 and 208.1 ps with 42.6 ps of slew. That leaves about 60 ps at SS for
+what detailed routing adds.
 
 The synthesized netlist has one ``clock_gate`` for each gated register, whose
 flops the placer spreads over up to 70 um. The tree builder gave such a net a
@@ -552,8 +553,11 @@ stage's estimate, with 44 buffers. The builder no longer inserts delay buffers o
 
 The memories' clock pins are taken off the net before the tree is built, since
 the builder would give them a tree of their own clocked well apart from the flops,
-and are hung on it afterwards. A memory clocked up to about 50 ps early eases its
-50 ps hold on the address and data pins.
+and are hung on it afterwards, each through its own buffer beside the pin as a
+sibling of the nearest leaf, so it sits at a flop's depth. A memory's clock pin
+loads 25 fF, the load of ten gates. Hung directly on a leaf of gates it gave those
+gates the worst slew of the trial's global routes (58.7 ps at TT), and hung two
+levels up it ran up to 90 ps before the flops that write it.
 
 The tree stage and the global-route stage each check their result on their own
 estimate (``scripts/check_tree.tcl``, run by ``make cts`` and ``make grt``): the

@@ -271,10 +271,12 @@ while {1} {
 }
 detailed_placement
 
-# MEMORIES ON THE REGISTER TREE
-# Each memory takes the leaf net of the ungated clk tree whose buffer stands nearest its clock
-# pin. Where that buffer is far, a buffer beside the pin hangs on the leaf's parent net instead,
-# so that the long wire does not make the memory the latest sink.
+# MEMORIES ON THE TREE
+# Each memory finds the leaf net whose buffer stands nearest its clock pin. A memory's clock pin
+# loads 25 fF, ten gates' worth, and hung on a leaf of gates it gave that leaf's gates the worst
+# slew of the trial's global routes (58.7 ps at TT). Beyond CTS_MACRO_REACH of the leaf buffer,
+# which is 0 so that it holds for every memory, a buffer beside the pin hangs CTS_MACRO_CLIMB
+# levels above the leaf instead.
 proc tree_source {net} {
   while {[set source [driver $net]] ne "NULL"} {
     set inst [$source getInst]
