@@ -587,8 +587,10 @@ once its parasitics are in place and again after it inserts cells. Up to r12 the
 ECO read it before extraction and picked a reference register whose arrival on
 the extracted block was 4.7 ps off the mean, which hid a setup miss of 4.2 ps on
 ``ft_valid`` that sign-off saw. The ECO repairs in rounds on extracted parasitics
-that include its own cells (insert, legalize, route, extract, time), up to
-``ECO_ROUNDS`` = 2, and stops once setup and hold reach 10 ps.
+that include its own cells (insert, legalize, route, write, extract, time), up to
+``ECO_ROUNDS`` = 3, and stops once setup and hold reach 10 ps and no pin is over
+the slew limit of 0.32 ns at SS. The block is written before each extraction,
+since extraction drops the router's patches.
 
 Clock gating
 ------------

@@ -27,8 +27,13 @@ proc cell_state {} {
   return $state
 }
 
+# A round is the last one when setup and hold reach their targets and no pin is over the slew
+# limit at SS. r16's single round met timing but left three pins at 0.330 ns against 0.32.
 proc converged {} {
-  return [expr {[corner_slack ss max] >= $::env(ECO_SETUP_TARGET) &&
+  set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
+  set slow [sta::max_slew_violation_count]
+  puts "ECO slew pins over $::env(ECO_SLEW_LIMIT_PS) ps: $slow"
+  return [expr {$slow == 0 && [corner_slack ss max] >= $::env(ECO_SETUP_TARGET) &&
     min([corner_slack ss min], [corner_slack ff min]) >= $::env(ECO_HOLD_TARGET)}]
 }
 
@@ -145,12 +150,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   connect_supplies
   check_placement -verbose
 
+  # Extraction drops the router's patches, so the block is written before it is extracted. r16
+  # wrote it after, and its GDS lost the M2 line-end patches (22,108 V1.M2.EN.2 markers).
+  write_checkpoint 6_2_eco.odb
+  write_def $flow_dir/6_2_eco.def
   time_routed_block $flow_dir/6_2_eco.spef eco_round_$round
 }
 puts "ECO rounds run: [expr {$round - 1}] of $::env(ECO_ROUNDS)"
-
-write_checkpoint 6_2_eco.odb
-write_def $flow_dir/6_2_eco.def
 
 # REPORTS
 set violations 0
