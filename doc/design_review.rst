@@ -191,7 +191,7 @@ review.
    * - G10
      - medium
      - The plan hung memories on the gate tree's leaves while the script takes the nearest leaf of either tree. Three memory buffers share one level-2 net, which then carries 52.5 fF at 54.7 ps of slew at SS, and a memory can run 90 ps before the flops that write it.
-     - The plan states the script's rule. A memory tap chosen from the arrival of its driving flops is not done in this release.
+     - Every memory now hangs through its own buffer beside its clock pin, one level above the nearest leaf, so it sits at a flop's depth and adds no load to a leaf of gates. No window on its offset from its driving flops is checked.
      - sign-off ``slack`` (setup and hold at memory pins)
    * - G11
      - medium
