@@ -7,9 +7,12 @@ One row a run that decided something. Timing is setup at SS (0.63 V, 100 C) in
 setup and hold slack over every mode and corner, and the router's DRC count. Hold,
 overflow and DRC are given once the stage that measures them has run. Area is
 standard-cell area without taps. The record column names the run record (*r01:
-lanes from the first synthesis* and so on). r09, r10, r12 and r13 were built from a
-fresh clone into an empty build folder. r11 and r13 are the flow's own figures, r13's
-after its ECO.
+lanes from the first synthesis* and so on). r09, r10, r12, r13, r16 and r17 were
+built from a fresh clone into an empty build folder. r11 and r13 are the flow's own
+figures, r13's after its ECO. r14 ran ``00afcee`` with the outline of ``22c0e34``
+set in its settings before that commit, and r15 is the series of tree trials on
+r14's placement that ended in ``cfb3434``'s tree (listed at its last trial, by
+the flow's global-route figures, with the flow of ``cfb3434``).
 
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
 run  commit  LANES stage reached    WNS ns TNS ns hold ns overflow DRC area um2 cells  record
@@ -28,6 +31,10 @@ r10  c38c893 3     release PASS     +0.013 0.000  +0.016  0        0   9348     
 r11  bae474d 3     route, stopped   n/a    n/a    n/a     0        0   n/a      n/a    r11
 r12  979f1ea 3     release FAIL     -0.004 -0.004 +0.012  0        0   8402     57,977 r11
 r13  f642e50 3     ECO, stopped     -0.030 -0.042 -0.000  0        0   n/a      n/a    r11
+r14  00afcee 3     global route     0.000  0.000  +0.003  0        n/a n/a      n/a    r14
+r15  cfb3434 3     global route     0.000  0.000  -0.001  0        n/a n/a      n/a    r14
+r16  cfb3434 3     sign-off FAIL    +0.014 0.000  +0.013  0        0   8339     57,542 r16
+r17  3275f45 3     release PASS     +0.024 0.000  +0.014  0        0   8351     57,655 r16
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
 
 Power is not in the table. At the workload of r10, sign-off's ``power_mw`` is
@@ -39,3 +46,5 @@ once by its figure, and it is the load of the ``ir`` check.
 
 In r12, with the clock gates, sign-off's ``power_mw`` is 71.6 mW and the block draws
 42.5 mW by the specification's figures (12.5 mW of logic and 30.0 mW of memories).
+In r17, with the gates copied at their flops, ``power_mw`` is 72.5 mW and the block
+draws 43.3 mW (13.3 mW of logic, of which 5.3 mW is the clock network).
