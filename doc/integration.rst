@@ -5,9 +5,9 @@ Latent entropy decoder: integration notes
 inside and no hierarchy to be timed apart. The chip sees the ports of the
 interface notes (*Latent entropy decoder: interface*), three asynchronous clocks,
 one reset for each clock, a JTAG TAP that starts the memory self-test, and the
-scan chains. The figures here are from run r12 in the run table, the build of
+scan chains. The figures here are from run r17 in the run table, the build of
 release 1.1 that the hand-off views come from, unless a figure names another
-source. Release 1.1 is not signed off, and its open items are in the README.
+source.
 
 Hand-off views
 --------------
@@ -45,23 +45,22 @@ Clocks
 ------
 
 ``clk``, ``reg_clk`` and ``tck`` are asynchronous to each other, and every crossing
-between them is inside the block. Each has its own tree. The memory clock pins hang
-on the register tree of ``clk`` (see the plan, *Clocking*), so the insertion delay
-of ``clk`` below includes them. These are the largest insertion delays from the
-clock port to any clock pin in ``func``, measured on r12 by
-``scripts/check_clock.tcl``. The ``clk`` figure at SS is over the plan's 350 ps.
-Its latest sinks are gated neighbour words of ``ctx_fetch``, and every other sink
-is within 336 ps.
+between them is inside the block. Each has its own tree. The clock gates are copied
+at their flops and sit at the leaves of ``clk``'s tree, and every memory clock pin
+hangs on the tree through a buffer of its own (see the plan, *Clocking*), so the
+insertion delay of ``clk`` below counts flops, memories and gates. These are the
+largest insertion delays from the clock port to any clock pin in ``func``,
+measured on r17 by ``scripts/check_clock.tcl``:
 
 =========== ======== ======== ========
 clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     353.8    291.5    260.2
-``reg_clk`` 196.9    145.6    119.8
-``tck``     79.5     60.1     49.5
+``clk``     272.8    222.1    197.6
+``reg_clk`` 164.2    127.3    109.1
+``tck``     84.2     63.8     52.8
 =========== ======== ======== ========
 
-In ``shift`` the same check gives the same figures, since both modes use one tree. The
+In ``shift`` the same tree is used and the check gives at most these figures. The
 ``clk`` row is the one to balance against on the chip's tree. ``reg_clk`` and
 ``tck`` need no balancing with ``clk``.
 
@@ -94,18 +93,17 @@ ports                            clock       budget
 
 In ``shift`` every port gets half a period of its clock. The clock periods are
 those of the plan (*Clocks and resets*, *Modes*). Every budget was met in every
-mode and corner of r12 but one. Setup on ``ft_valid`` to the feature beat counter
-misses by 4.0 ps at SS, so that input has 4 ps less than its budget in 1.1.
+mode and corner of r17, with setup at least +24.5 ps and hold at least +13.9 ps.
 
 The means of the registers' clock arrivals in ``func``, as sign-off reported them
-for r12, are:
+for r17, are:
 
 =========== ======== ======== ========
 clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     248.5    196.0    169.1
-``reg_clk`` 156.5    120.3    101.3
-``tck``     61.3     46.9     39.0
+``clk``     204.0    160.8    138.9
+``reg_clk`` 139.1    106.6    89.7
+``tck``     63.2     48.3     40.3
 =========== ======== ======== ========
 
 The Liberty models carry the block's own clock insertion, so a top-level timing run
@@ -134,21 +132,21 @@ Power and supply
 ----------------
 
 At the workload of ``test=workload`` (eight tiles back to back, ``func``, TT) the
-block draws 42.5 mW in r12, with the memories at the specification's figures of
+block draws 43.3 mW in r17, with the memories at the specification's figures of
 3 mW for a 256x128 or 64x256 and 1.5 mW for a 128x64. The logic's part comes from
 sign-off's per-instance power report. Sign-off's own figure (``power_mw``) for the
-same run is 71.6 mW, because it adds each memory's specification figure to the
+same run is 72.5 mW, because it adds each memory's specification figure to the
 power of the memory's Liberty view, and the kit's placeholder views already give
 29.1 mW for the twelve memories. Both figures are estimates, because the memories
 have typical views only.
 
 =============================== ============= =======================
-r12, workload, TT               specification sign-off ``power_mw``
+r17, workload, TT               specification sign-off ``power_mw``
 =============================== ============= =======================
-logic                           12.5 mW       12.5 mW
+logic                           13.3 mW       13.3 mW
 memories, Liberty views         not counted   29.1 mW
 memories, 3 or 1.5 mW each      30.0 mW       30.0 mW
-block                           42.5 mW       71.6 mW
+block                           43.3 mW       72.5 mW
 =============================== ============= =======================
 
 ``make block-power`` derives these parts from a sign-off run and fails when they
@@ -171,9 +169,9 @@ the LEF are the M9 straps of VDD and VSS. The array is placed as follows:
 bumps elsewhere over the block the IR check must be run again with the chip's own
 sources.
 
-The static drop in r12 is 1.52% on VDD (10.6 mV) and 1.37% on VSS (9.6 mV), with
-ideal supplies at the feed points and sign-off's 71.6 mW of load, against 2.4%.
-That load is larger than the 42.5 mW of
+The static drop in r17 is 1.31% on VDD (9.2 mV) and 1.17% on VSS (8.2 mV), with
+ideal supplies at the feed points and sign-off's 72.5 mW of load, against 2.4%.
+That load is larger than the 43.3 mW of
 the specification's figures, but the extra part sits at the memories. The workload
 run spends about 39% of its cycles between tiles, so the logic draws about 1.6 times
 its run average while it decodes, and the drop in the logic's rows at 1.25 times
@@ -209,25 +207,23 @@ from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths, the lockup
 latches and the inverting scan flops are described in the plan, *Test*, and the
 chain description of each build gives every chain's order and polarity. The flow
 ends every chain on a ``clk`` flop, and a chain that holds ``reg_clk`` flops shifts
-them first. In r12 every chain ends on a ``clk`` flop. The order
+them first. In r17 every chain ends on a ``clk`` flop. The order
 follows the placement, so the lengths, and with them the polarity, can change from
 one build to the next.
 
 Known weak points
 -----------------
 
-* Release 1.1 is not signed off. In r12 setup misses by 4.0 ps at SS on one port
-  path (``ft_valid``), 46 clock pins of gated registers have up to 212 ps of slew at
-  TT against sign-off's 60 ps, and the ``clk`` insertion delay is 353.8 ps at SS.
-  Hold slack is +12.1 ps at FF. The ECO stage routes the whole block again, and
-  slack moved by a few picoseconds between the flow's estimate and sign-off.
+* The margins are +24.5 ps of setup at SS and +13.9 ps of hold at FF in r17. The
+  ECO routes the whole block again in each round, and its last extraction is the
+  one sign-off reads.
 * Clock gates with ``scan_en`` as their test enable hold 7,591 of the 9,155 flops.
   Capture patterns must model the gates, since a gated register captures only where
   its enable is set.
 * The memories have typical views only, so every path through a memory, the power
   and the IR drop are estimates. No SS or FF view of the memories exists to check
   them against.
-* The GDS holds the memories as empty cells. Sign-off in r12 checked DRC and LVS
+* The GDS holds the memories as empty cells. Sign-off in r17 checked DRC and LVS
   with the memories taken as their LEF pins, and the kit has no LVS deck, so the
   metal was traced to the cells' pins and no device was extracted. The DRC deck
   ran on 85 of the die's 425 windows.
