@@ -757,6 +757,147 @@ at the memories. The drop in the logic's rows at the specification's load has no
 been run, and we list it as open. ``scripts/block_power.py`` splits ``power_mw``
 into these parts for any sign-off run.
 
+Spare cells and decoupling
+--------------------------
+
+The base layers carry spare cells so that a late logic fix can be made in metal
+alone, and decoupling capacitance beside the cells that draw current at the clock
+edges. Both are placed by the flow from the settings in the *SPARE CELLS* and
+*DECAP* groups of ``flow/config.mk``.
+
+Spare mix
+~~~~~~~~~
+
+The fixes that this block is most likely to need late are an enable or a select
+changed, a state bit added, a comparator or counter bit, and a mux leg. The mix of
+one cluster follows them and the netlist's own cell histogram, in which the
+commonest gates after the scan flops are ``AO21`` (7,412 in r17), ``OA21``, ``INV``,
+``NAND2``, ``NOR2`` and ``XNOR2``. Every spare is an LVT cell (``_L``) at the drive
+that the netlist uses most, so that a spare's delay is close to that of the gate it
+stands in for.
+
+============== ===== ============================================================
+cell           count use
+============== ===== ============================================================
+``SDFHx1``     2     a state or counter bit; the scan flop of every register
+``INVx2``      2     polarity of an enable or a select
+``BUFx2``      1     a tap off a long net
+``BUFx4f``     1     a repeater for an ECO wire of 50 um or more
+``NAND2x1``    2     an enable term
+``NOR2x1``     2     an enable term
+``AND2x2``     1     an enable term without an inverter
+``OR2x2``      1     a select term without an inverter
+``AO21x1``     1     a set or hold term, the netlist's commonest complex gate
+``OA21x2``     1     a clear term
+``AO22x1``     1     a mux leg
+``AOI22x1``    1     a mux leg with inversion
+``OAI22x1``    1     a comparator bit pair
+``XOR2x2``     1     a counter bit or a comparator bit
+``XNOR2x2``    1     an equality bit
+============== ===== ============================================================
+
+A cluster holds 19 spares of 2.30 um2, and eight ``TIELOx1`` ties. A spare clock
+gate is left out. Its clock input would have to be tied, and both the tree check
+and sign-off's ``clocks`` check take an unclocked gate for an error. A fix to a
+gated register's enable is made with spare gates in front of the existing gate's
+``ENA`` pin, and a new state bit uses a free-running spare flop with an ``AO22`` leg
+that holds its value.
+
+Pattern and reach
+~~~~~~~~~~~~~~~~~
+
+Cluster centres lie on a checkerboard of pitch ``SPARE_PITCH`` (16 um): every 32 um
+along a line, with the lines 16 um apart and alternate lines shifted by 16 um. A
+point of a checkerboard is never more than one pitch (Manhattan) from a centre. A
+centre is dropped where its cluster would come within ``SPARE_MACRO_CLEARANCE``
+(3 um) of a memory, or within ``SPARE_PIN_FRONT`` (5 um) of a memory's pin edge,
+where the memory's nets leave on M4. The memory channels are not left out: in r17
+about 14,800 logic cells stand in the four 30 um channels, a quarter of the
+design. Near the memories, dropped centres leave holes, so the flow then adds a
+cluster at the nearest legal point to the free point farthest from any cluster,
+until no free point of the core lies more than ``SPARE_REACH`` (22 um) from a
+centre. On this floorplan that gives about 62 clusters (44 on the checkerboard and
+18 added), 143 um2 of spares or about 1.7% of the standard-cell area, with 124
+spare flops and 496 ties.
+
+A cluster spans four rows and about 3 um, so each kind lies within 1.5 um of the
+centre in x and 1 um in y. Every logic cell is therefore within 22 + 2.5 = 24.5 um
+(Manhattan) of a spare of every kind in the table, against the specification's 30
+um for the inverter, ``NAND2``, ``NOR2``, a complex gate and a scan flop. Every
+kind is in every cluster, so the rarer kinds have the same reach.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Each spare input is tied low through a ``TIELOx1`` in the same row, at most 1.5 um
+from the input, and each tie serves at most three spares and eight inputs, so that
+no tie net leaves its cluster and a fix that takes a spare reroutes only that
+cluster's tie wire. No spare input is on a rail or left floating. The spare flops'
+``D`` is tied the same way, and their ``SI``, ``SE`` and ``CLK`` are connected as
+below. Every spare and every tie is named ``spare_<cluster>_<kind><n>`` (the ties
+``spare_<cluster>_tie<n>``), so that any stage and the metal-only ECO find them by
+the prefix ``spare_``.
+
+Stages
+~~~~~~
+
+* The ``spares`` stage, after the scan swap and before global placement, creates
+  the clusters at their planned places with status ``FIXED`` and writes the plan
+  (instance, cell, place, orientation) to ``spares_plan.txt`` in the build folder.
+  Global and detailed placement place around them.
+* Spare gates, ties and tie nets are ``dont_touch``, so that no repair resizes,
+  buffers or removes them. The spare flops are not ``dont_touch``, since the tree
+  builder stops on a ``dont_touch`` sink, but they are ``FIXED``, and the dont-use
+  list bars every other scan flop, so no repair can resize them.
+* The stitcher takes the spare flops like every other ``SDFH`` on ``clk``: they are
+  stitched in placement order, the 16 chains stay within 1% (9,155 flops and 124
+  spares give 580 or 581 a chain), and every chain still ends on a ``clk`` flop.
+  ``SE`` is on ``scan_en`` from the stage on, so that the stitcher's enable tree
+  includes them.
+* The tree builder takes them as ungated ``clk`` sinks. Hold repair may buffer their
+  scan hops, as for any flop.
+* The ECO's repair leaves them alone for the same reasons, and its legalization
+  cannot move a ``FIXED`` cell. Fill places fillers around them.
+
+A spare flop clocks on every ``clk`` edge. The Liberty gives ``SDFHx1`` about 1.5 fJ
+of clock-pin energy a cycle at TT and 0.49 fF of pin load, about 1.5 uW at 850 MHz,
+so the 124 spare flops and their share of the tree add roughly 0.25 mW to the
+logic's 13.34 mW of r17, against a limit of 14.6 mW. Their scan hops
+add at most one hold buffer each, so hold buffers stay under 3,500 if the rest is
+as in r17 (3,132). The clusters add about 1,700 cells to 57,655.
+
+The spares' inputs are tied and their outputs are unloaded (the flops' ``QN``
+drives the next scan input only), so functional logic never sees them. Equivalence
+and the RTL comparison see the spare flops as registers that load a constant in
+functional mode.
+
+Decoupling
+~~~~~~~~~~
+
+Decap is placed at the start of the detailed-route stage, on the placed and
+globally routed block, so that the router sees its first-metal shapes. Decap placed
+after routing would break the spacing to wires already there. The flow uses the
+kit's ``DECAPx10``, ``DECAPx6``, ``DECAPx4``, ``DECAPx2`` and ``DECAPx1`` in RVT
+(``_R``), the flavour with the lowest leakage. Each free gap of a row is scored by
+the current drawn at the clock edges near it: clock-gate copies and clock buffers
+weigh 4, flops and latches 1, counted within 3 um in x and five rows in y. Gaps are
+filled whole, best score first and largest cell first, until the decap covers
+``DECAP_SHARE`` (half) of the free row area. The score puts the gaps beside the
+clock-gate copies and the tree's leaf buffers first, then those among the densest
+registers, which are the lanes', the estimator's and ``ctx_fetch``'s words. No
+decap goes within ``DECAP_SPARE_HALO`` (2 um) of a spare, which leaves the spares'
+surroundings to fill cells, so that an ECO wire that reaches a spare's pins meets no
+decap shapes on M1. Fill then takes the rest of the free area.
+
+The ECO removes fill and decap before it legalizes its new cells, and places both
+again in the same way before it routes. In r17 the free row area outside the
+memories was about 15,000 um2, so half of it is about 7,500 um2, or about 23,000
+decap cells if all were ``DECAPx10``. The run record gives the count and area by
+cell. The decap cells have no Liberty view, so neither the flow nor sign-off counts
+their leakage. A decap is a transistor pair with tied gates, as a tie cell is, so
+we bound its leakage by the Liberty leakage of ``TIEHIx1`` and ``TIELOx1`` (RVT, TT)
+scaled by width, and give that figure beside the logic power.
+
 Test
 ----
 
