@@ -191,7 +191,10 @@ backend: gds
 # final layout by stage, path class and master and writes runs/hold_buffers_<run>.txt. The
 # clock-tree and global-route stages are not timed again when they wrote their own pre-repair
 # listing (reports/<stage>_hold_before.txt). The ECO session always runs, since it also measures
-# the buffer delay of each master. The slack sessions run side by side on one thread each.
+# the buffer delay of each master in the ECO's input, and the delay session measures it in the
+# ECO's output. Each round of the ECO after the first is a stage of its own, with the listing that
+# the round wrote (reports/eco_hold_before_<round>.txt). The slack and delay sessions run side by
+# side on one thread each.
 # The table takes the hold margins from flow/config.mk, so a build made with other margins needs
 # them on the command line (r10: CTS_HOLD_MARGIN=10 GRT_HOLD_MARGIN=15 ECO_HOLD_MARGIN=20).
 HOLD_FLOW_DIR ?= $(FLOW_DIR)
@@ -212,12 +215,15 @@ hold-table:
 	  fi; \
 	  $(call hold_session,HOLD_STEP=slack HOLD_STAGE=$$stage) > $(HOLD_WORK)/slack_$$stage.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	$(call hold_session,HOLD_STEP=delay) > $(HOLD_WORK)/delay.log 2>&1 & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for stage in cts grt eco; do \
 	  if [ -f $(HOLD_WORK)/slack_$$stage.log ] && [ ! -s $(HOLD_WORK)/reports/$${stage}_hold_before.txt ]; then status=1; fi; \
 	done; \
+	test -s $(HOLD_WORK)/buffer_delay_eco.txt || status=1; \
 	if [ $$status != 0 ]; then \
-	  grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/slack_*.log; echo "hold-table: a slack session failed, logs in $(HOLD_WORK)"; exit 1; \
+	  grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/slack_*.log $(HOLD_WORK)/delay.log; \
+	  echo "hold-table: a slack or delay session failed, logs in $(HOLD_WORK)"; exit 1; \
 	fi
 	@$(call hold_session,HOLD_STEP=table) > $(HOLD_WORK)/table.log 2>&1 && test -s $(HOLD_WORK)/hold_buffers_$(RUN).txt || \
 	  { grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/table.log; echo "hold-table: table step failed, see $(HOLD_WORK)/table.log"; exit 1; }

@@ -5,7 +5,6 @@ set work $::env(HOLD_WORK)
 set step $::env(HOLD_STEP)
 set stages {cts grt eco}
 set stage_db {cts 4_cts.odb grt 5_1_grt.odb eco 6_2_eco.odb}
-set margin_name {cts CTS_HOLD_MARGIN grt GRT_HOLD_MARGIN eco ECO_HOLD_MARGIN}
 set classes {scan_branch scan_cross lockup functional memory other}
 
 proc fail {message} {
@@ -24,6 +23,10 @@ proc is_hold {inst} {
   return [string match hold* [$inst getName]]
 }
 
+proc margin_of {stage} {
+  return $::env([string toupper [string range $stage 0 2]]_HOLD_MARGIN)
+}
+
 proc pin_key {iterm} {
   return "[inst_key [$iterm getInst]]/[[$iterm getMTerm] getName]"
 }
@@ -40,6 +43,39 @@ proc hold_names {path} {
   }
   odb::dbDatabase_destroy $db
   return $names
+}
+
+# ECO ROUNDS
+# The rounds that the ECO ran, from its log. A log without the count comes from a flow that ran
+# the ECO once. Every round after the first must have left its pre-repair listing, and a listing
+# of a round that the log does not count is stale.
+proc eco_rounds {} {
+  set fh [open [need_file $::flow_dir/logs/eco.log]]
+  set counts [regexp -all -inline -line {^ECO rounds run: ([0-9]+) of [0-9]+$} [read $fh]]
+  close $fh
+  if {[llength $counts] > 2} {
+    fail "logs/eco.log counts the ECO rounds more than once"
+  }
+  set rounds [expr {[llength $counts] ? [lindex $counts 1] : 1}]
+  if {$rounds < 1} {
+    fail "logs/eco.log counts no ECO round"
+  }
+  for {set round 2} {$round <= $rounds} {incr round} {
+    need_file $::flow_dir/reports/eco_hold_before_$round.txt
+  }
+  foreach path [glob -nocomplain $::flow_dir/reports/eco_hold_before_*.txt] {
+    if {![regexp {eco_hold_before_([0-9]+)\.txt$} $path -> round] || $round < 2 || $round > $rounds} {
+      fail "$path is no listing of the $rounds ECO rounds that logs/eco.log counts"
+    }
+  }
+  return $rounds
+}
+
+proc hold_number {name} {
+  if {![regexp {^hold([0-9]+)$} $name -> number]} {
+    fail "$name is not numbered as the resizer numbers hold buffers"
+  }
+  return $number
 }
 
 # BRANCHES
@@ -195,6 +231,41 @@ if {$step eq "netlist"} {
   if {[dict size [hold_names $flow_dir/3_place.odb]]} {
     fail "3_place.odb already holds hold buffers, so the clock-tree stage is not the first"
   }
+
+  # The resizer numbers hold buffers in order through the rounds of the ECO session, and the
+  # block behind round k's listing holds the buffers of the rounds before it. The highest ECO
+  # buffer with a pin in that listing is thus the last one inserted before round k.
+  set rounds [eco_rounds]
+  set last_before {}
+  for {set round 2} {$round <= $rounds} {incr round} {
+    set highest ""
+    set fh [open $flow_dir/reports/eco_hold_before_$round.txt]
+    while {[gets $fh line] >= 0} {
+      if {[regexp {^(hold[0-9]+)/} $line -> name] && [dict exists $names eco $name] &&
+          ![dict exists $names grt $name]} {
+        set number [hold_number $name]
+        if {$highest eq "" || $number > [hold_number $highest]} {
+          set highest $name
+        }
+      }
+    }
+    close $fh
+    if {$highest eq ""} {
+      fail "eco_hold_before_$round.txt names no ECO hold buffer, so the round of the ECO's buffers is not known"
+    }
+    if {[llength $last_before] && [hold_number $highest] < [hold_number [lindex $last_before end]]} {
+      fail "eco_hold_before_$round.txt names no ECO buffer above $highest, fewer than the listing before it"
+    }
+    lappend last_before $highest
+  }
+  set fh [open $work/rounds.txt w]
+  puts $fh "rounds $rounds"
+  set round 1
+  foreach name $last_before {
+    puts $fh "before [incr round] $name"
+  }
+  close $fh
+
   need_file $flow_dir/final.odb
   load_checkpoint final.odb
 
@@ -223,6 +294,13 @@ if {$step eq "netlist"} {
     }
     if {$stage eq ""} {
       fail "$name is in no stage database"
+    }
+    if {$stage eq "eco" && $rounds > 1} {
+      set round 1
+      foreach highest $last_before {
+        incr round [expr {[hold_number $name] > [hold_number $highest]}]
+      }
+      set stage eco$round
     }
 
     set source [chain_source $inst]
@@ -308,6 +386,28 @@ proc read_buffers {} {
   return $records
 }
 
+# The delay that each hold buffer of the block adds at FF, with its own slew and load.
+proc write_delays {path} {
+  set fh [open $path w]
+  puts $fh "# buffer master delay_rise_ps delay_fall_ps input_slew_ps load_ff"
+  set names [lmap cell [get_cells hold*] {get_full_name $cell}]
+  foreach inst [lsort $names] {
+    set master [get_property [get_cells $inst] ref_name]
+    sta::redirect_string_begin
+    report_dcalc -from [get_pins $inst/A] -to [get_pins $inst/Y] -scene ff -min
+    set text [sta::redirect_string_end]
+    set delays [regexp -all -inline {Delay = ([-0-9.]+)} $text]
+    set slews [regexp -all -inline {input_net_transition = ([0-9.]+)} $text]
+    set loads [regexp -all -inline {total_output_net_capacitance = ([0-9.]+)} $text]
+    if {[llength $delays] != 4 || [llength $slews] < 2 || [llength $loads] < 2} {
+      fail "report_dcalc for $inst: cannot parse '$text'"
+    }
+    puts $fh [format "%s %s %s %s %s %s" $inst $master [lindex $delays 1] [lindex $delays 3] [lindex $slews 1] \
+      [lindex $loads 1]]
+  }
+  close $fh
+}
+
 # SLACK STEP
 # The clock-tree and global-route databases already hold their own stage's buffers. They are
 # removed by name and the block is timed on placement parasitics. remove_buffers given an empty
@@ -318,11 +418,11 @@ if {$step eq "slack"} {
   set records [read_buffers]
   set own {}
   foreach record $records {
-    if {[lindex $record 1] eq $stage} {
+    if {[string match $stage* [lindex $record 1]]} {
       lappend own [lindex $record 0]
     }
   }
-  set margin $::env([dict get $margin_name $stage])
+  set margin [margin_of $stage]
 
   if {$stage eq "eco"} {
     load_corners [file tail [need_file $flow_dir/6_1_fill.odb]]
@@ -367,27 +467,22 @@ if {$step eq "slack"} {
   report_hold_before $stage $margin
   set flow_dir $saved
 
-  # The delay that each buffer of the ECO's input adds at FF, with its own slew and load.
   if {$stage eq "eco"} {
-    set fh [open $work/buffer_delay.txt w]
-    puts $fh "# buffer master delay_rise_ps delay_fall_ps input_slew_ps load_ff"
-    set names [lmap cell [get_cells hold*] {get_full_name $cell}]
-    foreach inst [lsort $names] {
-      set master [get_property [get_cells $inst] ref_name]
-      sta::redirect_string_begin
-      report_dcalc -from [get_pins $inst/A] -to [get_pins $inst/Y] -scene ff -min
-      set text [sta::redirect_string_end]
-      set delays [regexp -all -inline {Delay = ([-0-9.]+)} $text]
-      set slews [regexp -all -inline {input_net_transition = ([0-9.]+)} $text]
-      set loads [regexp -all -inline {total_output_net_capacitance = ([0-9.]+)} $text]
-      if {[llength $delays] != 4 || [llength $slews] < 2 || [llength $loads] < 2} {
-        fail "report_dcalc for $inst: cannot parse '$text'"
-      }
-      puts $fh [format "%s %s %s %s %s %s" $inst $master [lindex $delays 1] [lindex $delays 3] [lindex $slews 1] \
-        [lindex $loads 1]]
-    }
-    close $fh
+    write_delays $work/buffer_delay_fill.txt
   }
+  exit 0
+}
+
+# DELAY STEP
+# Every hold buffer of the ECO's output on its extracted wires. The ECO's input lacks the masters
+# that only its rounds leave on hold paths.
+if {$step eq "delay"} {
+  load_corners [file tail [need_file $flow_dir/6_2_eco.odb]]
+  foreach corner {ss ff} {
+    read_spef -corner $corner [need_file $flow_dir/6_2_eco.spef]
+  }
+  read_tree_constraints
+  write_delays $work/buffer_delay_eco.txt
   exit 0
 }
 
@@ -491,16 +586,46 @@ if {$step eq "table"} {
   set run $::env(HOLD_RUN)
   set records [read_buffers]
 
+  # The ECO's rounds as the netlist step found them, each a stage of its own when there are several.
+  set last_before [dict create]
+  set fh [open [need_file $work/rounds.txt]]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^rounds ([0-9]+)$} $line -> rounds]} {
+      continue
+    }
+    if {![regexp {^before ([0-9]+) (hold[0-9]+)$} $line -> round name]} {
+      fail "rounds.txt: cannot parse '$line'"
+    }
+    dict set last_before $round $name
+  }
+  close $fh
+  if {![info exists rounds] || [dict size $last_before] != $rounds - 1} {
+    fail "rounds.txt does not match its own round count"
+  }
+  set stages {cts grt eco}
+  if {$rounds > 1} {
+    set stages {cts grt}
+    for {set round 1} {$round <= $rounds} {incr round} {
+      lappend stages eco$round
+    }
+  }
+
   # Pre-repair slack: the flow's own listing when the stage wrote one, otherwise this script's.
+  # Rounds after the first always leave theirs, eco_hold_before_<round>.txt.
   set source_of [dict create]
   foreach stage $stages {
-    set flow_report $flow_dir/reports/${stage}_hold_before.txt
-    if {[file exists $flow_report]} {
+    set listing [string trimright $stage 0123456789]
+    set later [expr {[regexp {^eco([0-9]+)$} $stage -> round] && $round > 1}]
+    set flow_report $flow_dir/reports/${listing}_hold_before.txt
+    if {$later} {
+      set flow_report $flow_dir/reports/eco_hold_before_$round.txt
+    }
+    if {$later || [file exists $flow_report]} {
       dict set slack_of $stage [read_slack $flow_report]
       dict set source_of $stage flow
     } else {
-      dict set slack_of $stage [read_slack $work/reports/${stage}_hold_before.txt]
-      dict set source_of $stage [expr {$stage eq "eco" ? "fill" : "rebuilt"}]
+      dict set slack_of $stage [read_slack $work/reports/${listing}_hold_before.txt]
+      dict set source_of $stage [expr {$listing eq "eco" ? "fill" : "rebuilt"}]
     }
   }
 
@@ -548,6 +673,7 @@ if {$step eq "table"} {
   set first_stage [dict create]
   set repeats [dict create]
   foreach stage $stages {
+    dict set repeats $stage 0
     foreach record $records {
       lassign $record name buffer_stage class detail reached driver sinks
       if {$buffer_stage ne $stage} {
@@ -585,37 +711,50 @@ if {$step eq "table"} {
   close $fh
 
   # BUFFER DELAY AT FF
-  set measured [dict create]
-  set fh [open [need_file $work/buffer_delay.txt]]
-  while {[gets $fh line] >= 0} {
-    if {[string match "#*" $line]} {
-      continue
+  # Median delay, slew and load of each master in each database, and its step as the mean of
+  # rise and fall. The steps take a master's figures from the ECO's input where it holds that
+  # master, as the earlier tables did, and otherwise from the ECO's output.
+  set measured_in [dict create]
+  foreach database {fill eco} {
+    set path $work/buffer_delay_$database.txt
+    set measured [dict create]
+    set fh [open [need_file $path]]
+    while {[gets $fh line] >= 0} {
+      if {[string match "#*" $line]} {
+        continue
+      }
+      if {[llength $line] != 6} {
+        fail "[file tail $path]: cannot parse '$line'"
+      }
+      dict lappend measured [lindex $line 1] [lrange $line 2 end]
     }
-    if {[llength $line] != 6} {
-      fail "buffer_delay.txt: cannot parse '$line'"
+    close $fh
+    if {$database eq "eco" && ![dict size $measured]} {
+      fail "[file tail $path] lists no buffer"
     }
-    dict lappend measured [lindex $line 1] [lrange $line 2 end]
-  }
-  close $fh
-  if {![dict size $measured]} {
-    fail "buffer_delay.txt lists no buffer"
+    foreach master [lsort [dict keys $measured]] {
+      set rows [dict get $measured $master]
+      set medians [dict create count [llength $rows]]
+      foreach field {rise fall slew load} column {0 1 2 3} {
+        dict set medians $field [median [lmap row $rows {lindex $row $column}]]
+      }
+      dict set medians step [expr {([dict get $medians rise] + [dict get $medians fall]) / 2.0}]
+      dict set measured_in $database $master $medians
+    }
   }
 
-  # Median delay, slew and load of each master, and its step as the mean of rise and fall.
   set delay_of [dict create]
-  foreach master [lsort [dict keys $measured]] {
-    set rows [dict get $measured $master]
-    set medians [dict create count [llength $rows]]
-    foreach field {rise fall slew load} column {0 1 2 3} {
-      dict set medians $field [median [lmap row $rows {lindex $row $column}]]
-    }
-    dict set medians step [expr {([dict get $medians rise] + [dict get $medians fall]) / 2.0}]
-    dict set delay_of $master $medians
-  }
+  set delay_source [dict create]
   dict for {key names} $masters_of {
     foreach master [lsort -unique $names] {
+      foreach database {fill eco} {
+        if {![dict exists $delay_of $master] && [dict exists $measured_in $database $master]} {
+          dict set delay_of $master [dict get $measured_in $database $master]
+          dict set delay_source $master $database
+        }
+      }
       if {![dict exists $delay_of $master]} {
-        fail "no $master hold buffer in 6_1_fill.odb, so its delay is not measured"
+        fail "no $master hold buffer in 6_1_fill.odb or 6_2_eco.odb, so its delay is not measured"
       }
     }
   }
@@ -647,24 +786,35 @@ if {$step eq "table"} {
     lassign [dict get $slack_of $stage] slack limit
     set text [dict get {
       flow {the flow's own listing, written just before repair_timing -hold}
-      fill {6_1_fill.odb with 6_1_fill.spef, the ECO's input, before its slew, far-pin and setup repair}
+      fill {6_1_fill.odb with 6_1_fill.spef, the ECO's input, before its slew, far-pin
+            and setup repair}
       rebuilt {the stage's output database with that stage's hold buffers removed by name,
             timed on placement parasitics}
     } [dict get $source_of $stage]]
     if {$stage eq "grt" && [dict get $source_of $stage] eq "rebuilt"} {
       append text ", where the stage itself\n            repaired on global-routing parasitics"
     }
-    puts $fh [format "  %-4s margin %3s ps: %s" $stage $::env([dict get $margin_name $stage]) $text]
+    puts $fh [format "  %-5s margin %3s ps: %s" $stage [margin_of $stage] $text]
   }
   puts $fh "The hold uncertainty of 8 ps is inside every slack. A pin missing from a listing counts at"
   puts $fh "the listing's upper limit."
   puts $fh ""
+  if {$rounds > 1} {
+    puts $fh "The ECO ran $rounds rounds (logs/eco.log), and each round is a stage of its own (eco1 for the"
+    puts $fh "first). The resizer numbers hold buffers in order through one session, so a buffer numbered"
+    puts $fh "above the last ECO buffer that a round's pre-repair listing names was inserted in that round"
+    puts $fh "or a later one:"
+    dict for {round name} $last_before {
+      puts $fh "  eco$round after $name"
+    }
+    puts $fh ""
+  }
 
   puts $fh [format "%-5s %-12s %6s %6s %8s %8s %8s %6s %6s %6s %8s" stage class buffers pins \
     slack_min median slack_max "<0" "0..m" ">=m" steps]
   set totals [dict create]
   foreach stage $stages {
-    set margin $::env([dict get $margin_name $stage])
+    set margin [margin_of $stage]
     foreach class $classes {
       set key "$stage $class"
       if {![dict exists $counts $key]} {
@@ -700,12 +850,19 @@ if {$step eq "table"} {
   }
   puts $fh ""
   set total 0
+  set eco_total 0
   foreach stage $stages {
     set count [expr {[dict exists $totals $stage] ? [dict get $totals $stage] : 0}]
-    puts $fh [format "%-4s %6d buffers" $stage $count]
+    puts $fh [format "%-5s %6d buffers" $stage $count]
     incr total $count
+    if {[string match eco* $stage]} {
+      incr eco_total $count
+    }
   }
-  puts $fh [format "all  %6d buffers" $total]
+  if {$rounds > 1} {
+    puts $fh [format "%-5s %6d buffers in %d rounds" eco $eco_total $rounds]
+  }
+  puts $fh [format "%-5s %6d buffers" all $total]
   puts $fh ""
   puts $fh "pins: distinct sink-pin sets (endpoints) served. <0, 0..m, >=m: buffers by pre-repair slack"
   puts $fh "below zero, between zero and the stage margin, and at or above it. steps: (margin - median"
@@ -727,8 +884,9 @@ if {$step eq "table"} {
   puts $fh ""
 
   puts $fh "Buffers on sink pins that an earlier stage had buffered already:"
-  foreach stage {grt eco} {
-    puts $fh [format "  %-4s %6d of %6d" $stage [dict get $repeats $stage] [dict get $totals $stage]]
+  foreach stage [lrange $stages 1 end] {
+    set count [expr {[dict exists $totals $stage] ? [dict get $totals $stage] : 0}]
+    puts $fh [format "  %-5s %6d of %6d" $stage [dict get $repeats $stage] $count]
   }
   puts $fh ""
 
@@ -753,16 +911,24 @@ if {$step eq "table"} {
   }
   puts $fh ""
 
-  puts $fh "Delay at FF of the hold buffers in 6_1_fill.odb by master, medians of report_dcalc without"
-  puts $fh "derate (ps, fF):"
-  puts $fh [format "  %-20s %7s %6s %6s %6s %6s %6s" master buffers rise fall step slew load]
-  dict for {master medians} $delay_of {
-    puts $fh [format "  %-20s %7d %6.2f %6.2f %6.2f %6.2f %6.3f" $master {*}[lmap field {count rise fall step slew load} {
-      dict get $medians $field}]]
+  puts $fh "Delay at FF of the hold buffers by master, medians of report_dcalc without derate (ps, fF),"
+  puts $fh "in the ECO's input (fill: 6_1_fill.odb with 6_1_fill.spef, the buffers of the tree and"
+  puts $fh "global-route stages) and in its output (eco: 6_2_eco.odb with 6_2_eco.spef, every buffer)."
+  puts $fh "The steps above take the figures marked *, those of the ECO's input where it holds the master."
+  puts $fh [format "  %-20s %-9s %7s %6s %6s %6s %6s %6s" master database buffers rise fall step slew load]
+  foreach master [lsort [dict keys $delay_of]] {
+    foreach database {fill eco} {
+      if {![dict exists $measured_in $database $master]} {
+        continue
+      }
+      set label [expr {[dict get $delay_source $master] eq $database ? "$database *" : $database}]
+      puts $fh [format "  %-20s %-9s %7d %6.2f %6.2f %6.2f %6.2f %6.3f" $master $label {*}[lmap field {
+        count rise fall step slew load} {dict get $measured_in $database $master $field}]]
+    }
   }
   puts $fh "The hold check takes 0.95 of these delays (early cell derate)."
   dict for {master delays} $cell_delays {
-    puts $fh "FF library table delay at the median slew and load of $master (rise, fall, ps):"
+    puts $fh "FF library table delay at the median slew and load of $master in [dict get $delay_source $master] (rise, fall, ps):"
     dict for {cell pair} $delays {
       puts $fh [format "  %-20s %6.2f %6.2f" $cell {*}$pair]
     }
@@ -772,4 +938,4 @@ if {$step eq "table"} {
   exit 0
 }
 
-fail "HOLD_STEP '$step' is none of netlist, slack, table"
+fail "HOLD_STEP '$step' is none of netlist, slack, delay, table"
