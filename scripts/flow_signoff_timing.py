@@ -294,10 +294,14 @@ notes = [
     f"more than {args.limit:g} ps either way is flagged.",
     "The flow figures were re-timed with the SDC read after the parasitics. The session loads "
     "final.odb with the corners ss and ff, reads 6_2_eco.spef for each corner and then reads the "
-    "flow SDC with read_tree_constraints, as the last timing of the ECO stage does, except that the "
-    "ECO stage of this build read its SDC before the parasitics. The flow has one SDC for every "
-    "mode, so a pin has the same flow slack in every mode. Setup is taken at ss and hold at ff, each "
-    "as the worst over the path groups that end at the pin.",
+    "flow SDC with read_tree_constraints, which also leaves out the setup paths from scan_en and "
+    "test_mode and propagates the clocks. The ECO stage times its block in the same order: it "
+    "extracts the block, reads the SPEF for each corner and then reads the flow SDC, once before "
+    "its first round and again at the end of every round, after the round's cells are placed, "
+    "routed and extracted. Its last timing is thus on 6_2_eco.spef with the SDC read after it, as "
+    "here. Builds up to r12 read the ECO's SDC before the parasitics instead. The flow has one SDC "
+    "for every mode, so a pin has the same flow slack in every mode. Setup is taken at ss and hold "
+    "at ff, each as the worst over the path groups that end at the pin.",
     "Sign-off's figures are read from sta.tsv of each mode and corner, which gives every endpoint "
     "pin of every path group to 1 fs. The path reports (setup.rpt, hold.rpt) hold only the five "
     "worst paths of each group, name the endpoint's instance and not its pin and round to 0.1 ps, "
