@@ -22,7 +22,7 @@ export FLOW_HOME FLOW_DIR RTL_FILES FLOW_SDC FUNC_SDC CHECK_SDCS NUM_THREADS ABC
 export TMPDIR = /tmp
 export QT_QPA_PLATFORM = offscreen
 export $(filter PLATFORM_DIR LIB_DIR TECH_LEF SC_LEF MACRO_% SLOW_LIB SITE TRACKS_TCL RC_TCL \
-	SYNTH_% FLOORPLAN_% PINS_% TAP_% PDN_% SCAN_% GPL_% DPL_% CHECK_%,$(.VARIABLES))
+	SYNTH_% FLOORPLAN_% PINS_% TAP_% PDN_% SCAN_% SPARE_% GPL_% DPL_% CHECK_%,$(.VARIABLES))
 
 # CHECKPOINTS
 SYNTH_OUT = $(FLOW_DIR)/synth.v
@@ -32,6 +32,7 @@ PINS_OUT = $(FLOW_DIR)/2_3_pins.odb
 TAPS_OUT = $(FLOW_DIR)/2_4_taps.odb
 PDN_OUT = $(FLOW_DIR)/2_5_pdn.odb
 SCAN_SWAP_OUT = $(FLOW_DIR)/2_6_scan_swap.odb
+SPARES_OUT = $(FLOW_DIR)/2_7_spares.odb
 GPL_OUT = $(FLOW_DIR)/3_1_global_place.odb
 SCAN_STITCH_OUT = $(FLOW_DIR)/3_2_scan_stitch.odb
 DPL_OUT = $(FLOW_DIR)/3_place.odb
@@ -53,7 +54,10 @@ KEY_pins = $(call stage_key,$(SCRIPTS)/pin_place.tcl $(COMMON_SCRIPTS) $(MACROS_
 KEY_taps = $(call stage_key,$(SCRIPTS)/tapcell.tcl $(COMMON_SCRIPTS) $(PINS_OUT),$(call settings,TAP_%))
 KEY_pdn = $(call stage_key,$(SCRIPTS)/pdn.tcl $(COMMON_SCRIPTS) $(TAPS_OUT),$(call settings,PDN_%))
 KEY_scan_swap = $(call stage_key,$(SCRIPTS)/scan_swap.tcl $(COMMON_SCRIPTS) $(PDN_OUT) $(FLOW_DIR)/synth_registers.txt,$(filter-out SCAN_ORDER_FILE=%,$(call settings,SCAN_%)))
-KEY_global_place = $(call stage_key,$(SCRIPTS)/global_place.tcl $(COMMON_SCRIPTS) $(SCAN_SWAP_OUT) $(FUNC_SDC) $(SDC_FILES),$(call settings,GPL_%))
+# The spare check's own limits leave the spares stage alone.
+SPARES_CHECK_LIMITS = $(addprefix SPARE_,REACH_LIMIT RARE_REACH_LIMIT TIE_DISTANCE TIE_LOADS)
+KEY_spares = $(call stage_key,$(SCRIPTS)/spares.tcl $(COMMON_SCRIPTS) $(SCAN_SWAP_OUT),$(call settings,$(filter-out $(SPARES_CHECK_LIMITS),$(filter SPARE_%,$(.VARIABLES))) SCAN_ENABLE MACRO_HALO))
+KEY_global_place = $(call stage_key,$(SCRIPTS)/global_place.tcl $(COMMON_SCRIPTS) $(SPARES_OUT) $(FUNC_SDC) $(SDC_FILES),$(call settings,GPL_%))
 KEY_scan_stitch = $(call stage_key,$(SCRIPTS)/scan_stitch.tcl $(COMMON_SCRIPTS) $(GPL_OUT) $(FLOW_DIR)/synth_registers.txt,$(call settings,SCAN_%))
 KEY_place_report = $(call stage_key,$(SCRIPTS)/place_report.tcl $(COMMON_SCRIPTS) $(DPL_OUT) $(FUNC_SDC) $(SDC_FILES),$(call settings,DPL_REPORT_%))
 KEY_detail_place = $(call stage_key,$(SCRIPTS)/detail_place.tcl $(COMMON_SCRIPTS) $(SCAN_STITCH_OUT) $(FLOW_SDC) $(SDC_FILES),$(call settings,DPL_% GPL_DONT_USE))
@@ -81,7 +85,7 @@ endef
 
 run_openroad = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(SCRIPTS)/$(1).tcl
 
-.PHONY: all ci signoff synth floorplan-init floorplan macros pins taps pdn scan-swap global-place \
+.PHONY: all ci signoff check-spares synth floorplan-init floorplan macros pins taps pdn scan-swap spares global-place \
 	scan-stitch detail-place place check-floorplan place-survey block-power ci-flow ci-model ci-function \
 	ci-fourstate ci-early clock-gating-table flow-signoff-table clean
 
@@ -120,7 +124,11 @@ floorplan: pdn
 scan-swap: pdn
 	$(call run_stage,scan_swap,$(SCAN_SWAP_OUT),$(call run_openroad,scan_swap))
 
-global-place: scan-swap
+spares: scan-swap
+	$(call run_stage,spares,$(SPARES_OUT),$(call run_openroad,spares))
+	@cat $(FLOW_DIR)/reports/spares.txt
+
+global-place: spares
 	$(call run_stage,global_place,$(GPL_OUT),$(call run_openroad,global_place))
 
 scan-stitch: global-place
@@ -143,6 +151,16 @@ check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	  scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log; \
 	exit $${PIPESTATUS[0]}
+
+# Spares of the final layout against the plan that the spares stage wrote
+CHECK_SPARES_DB ?= $(FINAL_ODB)
+CHECK_SPARES_PLAN ?= $(FLOW_DIR)/spares_plan.txt
+
+check-spares:
+	@mkdir -p $(FLOW_DIR)/reports
+	CHECK_SPARES_DB=$(CHECK_SPARES_DB) CHECK_SPARES_PLAN=$(CHECK_SPARES_PLAN) \
+	  CHECK_SPARES_REPORT=$(FLOW_DIR)/reports/check_spares.txt \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/check_spares.tcl
 
 # Density, lane spread and lane path wire of a placed database
 SURVEY_DB ?= $(DPL_OUT)

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint 2_6_scan_swap.odb
+load_checkpoint 2_7_spares.odb
 
 # The functional constraints hold scan_en, whose tree is built only at
 # stitching, once the loads are placed.
