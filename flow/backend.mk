@@ -7,7 +7,7 @@ FINAL_STAGE ?= eco
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export GDS_FILES = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
-export $(filter FAST_LIB TYPICAL_LIB MACRO_HALO HOLD_CELLS CTS_% GRT_% DRT_% FILL_% ECO_% GDS_% VIEWS_% CHECK_CLOCK_% TREE_%,$(.VARIABLES))
+export $(filter FAST_LIB TYPICAL_LIB MACRO_HALO HOLD_CELLS CTS_% GRT_% DRT_% DECAP_% FILL_% ECO_% GDS_% VIEWS_% CHECK_CLOCK_% TREE_%,$(.VARIABLES))
 
 CTS_OUT = $(FLOW_DIR)/4_cts.odb
 GRT_OUT = $(FLOW_DIR)/5_1_grt.odb
@@ -25,13 +25,13 @@ CORNER_SETTINGS = $(call settings,FAST_LIB TYPICAL_LIB MACRO_LIB GPL_DONT_USE HO
 
 KEY_cts = $(call stage_key,$(SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS) $(DPL_OUT) $(FLOW_SDC) $(SDC_FILES),$(CORNER_SETTINGS) $(call settings,CTS_% MACRO_HALO))
 KEY_global_route = $(call stage_key,$(SCRIPTS)/global_route.tcl $(BACKEND_SCRIPTS) $(CTS_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER GRT_%))
-KEY_detail_route = $(call stage_key,$(SCRIPTS)/detail_route.tcl $(BACKEND_SCRIPTS) $(GRT_OUT),$(call settings,GRT_% DRT_%))
+KEY_detail_route = $(call stage_key,$(SCRIPTS)/detail_route.tcl $(SCRIPTS)/decap.tcl $(BACKEND_SCRIPTS) $(GRT_OUT),$(call settings,GRT_% DRT_% DECAP_% SPARE_PREFIX))
 KEY_fill = $(call stage_key,$(SCRIPTS)/fill.tcl $(BACKEND_SCRIPTS) $(ROUTE_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER FILL_%))
-KEY_eco = $(call stage_key,$(SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS) $(FILL_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER GRT_% DRT_% FILL_% ECO_%))
+KEY_eco = $(call stage_key,$(SCRIPTS)/eco.tcl $(SCRIPTS)/decap.tcl $(BACKEND_SCRIPTS) $(FILL_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER GRT_% DRT_% DECAP_% SPARE_PREFIX FILL_% ECO_%))
 KEY_gds = $(call stage_key,$(SCRIPTS)/gds.py $(FINAL_DEF) $(FINAL_ODB),$(call settings,KLAYOUT_TECH GDS_% SC_LEF MACRO_LEF TECH_LEF))
 
 .PHONY: cts grt route fill final gds eco views layout-views scan-description check-clock check-tree-routed handoff \
-	picture power-sources backend
+	picture power-sources backend pin-reference check-pins
 
 # CLOCK TREE CHECK
 # The tree and global-route stages stop the build when, on the stage's own estimate, a clk sink
@@ -229,3 +229,24 @@ hold-table:
 	  { grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/table.log; echo "hold-table: table step failed, see $(HOLD_WORK)/table.log"; exit 1; }
 	cp $(HOLD_WORK)/hold_buffers_$(RUN).txt runs/hold_buffers_$(RUN).txt
 	@cat runs/hold_buffers_$(RUN).txt
+
+# PIN REFERENCE
+# The pins of release 1.1, built from its commit up to the pin stage beside this build, and
+# sign-off's frozen check holding this build's final layout to their layer, shape, place and
+# order and to the same outline.
+PIN_REFERENCE_COMMIT = 3275f45
+PIN_REFERENCE_DIR = build/pins
+PIN_REFERENCE_ODB = $(PIN_REFERENCE_DIR)/reference.odb
+
+pin-reference:
+	rm -rf $(PIN_REFERENCE_DIR)/source
+	mkdir -p $(PIN_REFERENCE_DIR)/source
+	git archive $(PIN_REFERENCE_COMMIT) | tar -x -C $(PIN_REFERENCE_DIR)/source
+	$(MAKE) --no-print-directory -C $(PIN_REFERENCE_DIR)/source pins FLOW_DIR=$(abspath $(PIN_REFERENCE_DIR))/flow \
+	  NUM_THREADS=$(NUM_THREADS)
+	cp $(PIN_REFERENCE_DIR)/flow/2_3_pins.odb $(PIN_REFERENCE_ODB)
+
+check-pins:
+	@test -f $(PIN_REFERENCE_ODB) || { echo "check-pins: no $(PIN_REFERENCE_ODB), run make pin-reference"; exit 1; }
+	$(SIGNOFF) run signoff/latdec_pins.toml --only frozen -D reference=$(PIN_REFERENCE_ODB) \
+	  -D layout=$(FINAL_ODB) --out build/signoff/pins

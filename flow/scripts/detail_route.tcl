@@ -1,7 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] decap.tcl]
 
 load_checkpoint 5_1_grt.odb
 set reports $flow_dir/reports
+
+# DECAP
+# Placed ahead of the router, so that it routes around the decap's first-metal shapes.
+place_decap $reports/decap.txt
+check_placement -verbose
 
 # ROUTING
 set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)

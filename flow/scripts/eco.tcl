@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] decap.tcl]
 
 load_corners 6_1_fill.odb
 set_tree_wire_rc
@@ -104,9 +105,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   puts "far-pin slew: $far_buffers buffers after round $round"
 
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  # Each round's listing keeps its own name; the first round's is eco_hold_before.txt.
+  if {$round > 1} {
+    file rename -force $reports/eco_hold_before.txt $reports/eco_hold_before_1.kept
+  }
   report_hold_before eco $::env(ECO_HOLD_MARGIN)
   if {$round > 1} {
     file rename -force $reports/eco_hold_before.txt $reports/eco_hold_before_$round.txt
+    file rename -force $reports/eco_hold_before_1.kept $reports/eco_hold_before.txt
   }
   repair_hold_paths $::env(ECO_HOLD_MARGIN)
 
@@ -135,6 +141,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   puts "ECO round $round cells: [expr {[llength [[block] getInsts]] - [dict size $before]}] added, $touched new, resized or moved"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+
+  # Fill removal took the decap too, so it goes back before the router runs.
+  place_decap $reports/eco_decap_$round.txt
+  check_placement -verbose
 
   # Every signal net loses its wires and keeps its guides. With only the touched nets
   # unrouted, the router's search on the routed block grew to 936,150 markers and did not

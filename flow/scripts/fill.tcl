@@ -28,13 +28,15 @@ report_checks -path_delay min -group_path_count 5 -format end >> $flow_dir/repor
 # AREA
 set core [[block] getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set areas [dict create cell 0.0 tap 0.0 fill 0.0 macro 0.0]
+set areas [dict create cell 0.0 tap 0.0 decap 0.0 fill 0.0 macro 0.0]
 set cells 0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     dict set areas macro [expr {[dict get $areas macro] + $area}]
+  } elseif {[string match DECAP* [$master getName]]} {
+    dict set areas decap [expr {[dict get $areas decap] + $area}]
   } elseif {[$master isFiller]} {
     dict set areas fill [expr {[dict get $areas fill] + $area}]
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
