@@ -40,6 +40,9 @@ run_check fourstate_netlist scripts/fourstate_reset.sh "$final_odb"
 run_check vt_mix env CHECK_DB="$final_odb" openroad -no_init -no_splash -exit scripts/check_vt.tcl
 run_check floorplan make --no-print-directory check-floorplan CHECK_DB="$final_odb"
 run_check clock_insertion make --no-print-directory check-clock FINAL_ODB="$final_odb"
+run_check spares make --no-print-directory check-spares FINAL_ODB="$final_odb"
+run_check pins bash -c "make --no-print-directory pin-reference && \
+  make --no-print-directory check-pins FINAL_ODB=$final_odb"
 
 echo "own checks: $failed failed, $open open"
 [ "$failed" -eq 0 ]
