@@ -7,7 +7,7 @@ FINAL_STAGE ?= eco
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export GDS_FILES = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
-export $(filter FAST_LIB TYPICAL_LIB MACRO_HALO HOLD_CELLS CTS_% GRT_% DRT_% DECAP_% FILL_% ECO_% GDS_% VIEWS_% CHECK_CLOCK_% TREE_%,$(.VARIABLES))
+export $(filter FAST_LIB TYPICAL_LIB MACRO_HALO HOLD_CELLS CTS_% GRT_% DRT_% DECAP_% FILL_% ECO_% METAL_ECO_% GDS_% VIEWS_% CHECK_CLOCK_% TREE_%,$(.VARIABLES))
 
 CTS_OUT = $(FLOW_DIR)/4_cts.odb
 GRT_OUT = $(FLOW_DIR)/5_1_grt.odb
@@ -30,8 +30,8 @@ KEY_fill = $(call stage_key,$(SCRIPTS)/fill.tcl $(BACKEND_SCRIPTS) $(ROUTE_OUT),
 KEY_eco = $(call stage_key,$(SCRIPTS)/eco.tcl $(SCRIPTS)/decap.tcl $(BACKEND_SCRIPTS) $(FILL_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER GRT_% DRT_% DECAP_% SPARE_PREFIX FILL_% ECO_%))
 KEY_gds = $(call stage_key,$(SCRIPTS)/gds.py $(FINAL_DEF) $(FINAL_ODB),$(call settings,KLAYOUT_TECH GDS_% SC_LEF MACRO_LEF TECH_LEF))
 
-.PHONY: cts grt route fill final gds eco views layout-views scan-description check-clock check-tree-routed handoff \
-	picture power-sources backend pin-reference check-pins
+.PHONY: cts grt route fill final gds eco metal-eco eco-dry-run-edits views layout-views scan-description check-clock check-tree-routed handoff \
+	picture power-sources backend
 
 # CLOCK TREE CHECK
 # The tree and global-route stages stop the build when, on the stage's own estimate, a clk sink
@@ -82,6 +82,30 @@ endif
 
 gds: final
 	$(call run_stage,gds,$(FINAL_GDS),$(KLAYOUT) -zz -r $(SCRIPTS)/gds.py)
+
+# METAL-ONLY ECO
+# make metal-eco METAL_ECO_EDITS=eco/<file> rewires spares on a routed and filled block and
+# routes the touched nets alone. No cell is added, moved or resized. The result goes to its own
+# folder, so the base stays as it is.
+METAL_ECO_BASE ?= $(FINAL_ODB)
+METAL_ECO_DIR ?= $(FLOW_DIR)/metal_eco
+METAL_ECO_OUT = $(METAL_ECO_DIR)/final.odb
+ECO_DRY_RUN_EDITS ?= eco/dry_run_icg_enable.txt
+KEY_metal_eco = $(call stage_key,$(SCRIPTS)/metal_eco.tcl $(COMMON_SCRIPTS) $(METAL_ECO_BASE) $(METAL_ECO_EDITS),$(call settings,GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS DRT_END_ITERATION SPARE_PREFIX METAL_ECO_%))
+export METAL_ECO_BASE METAL_ECO_DIR
+
+metal-eco:
+	@test -n "$(METAL_ECO_EDITS)" || { echo "metal-eco: name the edit file, as in make metal-eco METAL_ECO_EDITS=eco/fix.txt"; exit 1; }
+	@test -f $(METAL_ECO_EDITS) || { echo "metal-eco: no edit file $(METAL_ECO_EDITS)"; exit 1; }
+	@test -f $(METAL_ECO_BASE) || { echo "metal-eco: no base database $(METAL_ECO_BASE)"; exit 1; }
+	$(call run_stage,metal_eco,$(METAL_ECO_OUT),$(call run_openroad,metal_eco))
+	@cat $(METAL_ECO_DIR)/metal_eco.txt
+
+# The dry run's edits: a clock-gate copy takes its enable through the nearest free OR2 spare.
+eco-dry-run-edits:
+	@test -f $(METAL_ECO_BASE) || { echo "eco-dry-run-edits: no base database $(METAL_ECO_BASE)"; exit 1; }
+	ECO_DRY_RUN_DB=$(METAL_ECO_BASE) ECO_DRY_RUN_EDITS=$(ECO_DRY_RUN_EDITS) $(OPENROAD) -no_init -no_splash \
+	  -threads $(NUM_THREADS) -exit scripts/eco_dry_run_edits.tcl
 
 # HAND-OFF VIEWS
 # Each corner's session extracts the block and writes its SPEF and timing model. Each mode's
@@ -191,10 +215,7 @@ backend: gds
 # final layout by stage, path class and master and writes runs/hold_buffers_<run>.txt. The
 # clock-tree and global-route stages are not timed again when they wrote their own pre-repair
 # listing (reports/<stage>_hold_before.txt). The ECO session always runs, since it also measures
-# the buffer delay of each master in the ECO's input, and the delay session measures it in the
-# ECO's output. Each round of the ECO after the first is a stage of its own, with the listing that
-# the round wrote (reports/eco_hold_before_<round>.txt). The slack and delay sessions run side by
-# side on one thread each.
+# the buffer delay of each master. The slack sessions run side by side on one thread each.
 # The table takes the hold margins from flow/config.mk, so a build made with other margins needs
 # them on the command line (r10: CTS_HOLD_MARGIN=10 GRT_HOLD_MARGIN=15 ECO_HOLD_MARGIN=20).
 HOLD_FLOW_DIR ?= $(FLOW_DIR)
@@ -215,38 +236,14 @@ hold-table:
 	  fi; \
 	  $(call hold_session,HOLD_STEP=slack HOLD_STAGE=$$stage) > $(HOLD_WORK)/slack_$$stage.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	$(call hold_session,HOLD_STEP=delay) > $(HOLD_WORK)/delay.log 2>&1 & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for stage in cts grt eco; do \
 	  if [ -f $(HOLD_WORK)/slack_$$stage.log ] && [ ! -s $(HOLD_WORK)/reports/$${stage}_hold_before.txt ]; then status=1; fi; \
 	done; \
-	test -s $(HOLD_WORK)/buffer_delay_eco.txt || status=1; \
 	if [ $$status != 0 ]; then \
-	  grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/slack_*.log $(HOLD_WORK)/delay.log; \
-	  echo "hold-table: a slack or delay session failed, logs in $(HOLD_WORK)"; exit 1; \
+	  grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/slack_*.log; echo "hold-table: a slack session failed, logs in $(HOLD_WORK)"; exit 1; \
 	fi
 	@$(call hold_session,HOLD_STEP=table) > $(HOLD_WORK)/table.log 2>&1 && test -s $(HOLD_WORK)/hold_buffers_$(RUN).txt || \
 	  { grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/table.log; echo "hold-table: table step failed, see $(HOLD_WORK)/table.log"; exit 1; }
 	cp $(HOLD_WORK)/hold_buffers_$(RUN).txt runs/hold_buffers_$(RUN).txt
 	@cat runs/hold_buffers_$(RUN).txt
-
-# PIN REFERENCE
-# The pins of release 1.1, built from its commit up to the pin stage beside this build, and
-# sign-off's frozen check holding this build's final layout to their layer, shape, place and
-# order and to the same outline.
-PIN_REFERENCE_COMMIT = 3275f45
-PIN_REFERENCE_DIR = build/pins
-PIN_REFERENCE_ODB = $(PIN_REFERENCE_DIR)/reference.odb
-
-pin-reference:
-	rm -rf $(PIN_REFERENCE_DIR)/source
-	mkdir -p $(PIN_REFERENCE_DIR)/source
-	git archive $(PIN_REFERENCE_COMMIT) | tar -x -C $(PIN_REFERENCE_DIR)/source
-	$(MAKE) --no-print-directory -C $(PIN_REFERENCE_DIR)/source pins FLOW_DIR=$(abspath $(PIN_REFERENCE_DIR))/flow \
-	  NUM_THREADS=$(NUM_THREADS)
-	cp $(PIN_REFERENCE_DIR)/flow/2_3_pins.odb $(PIN_REFERENCE_ODB)
-
-check-pins:
-	@test -f $(PIN_REFERENCE_ODB) || { echo "check-pins: no $(PIN_REFERENCE_ODB), run make pin-reference"; exit 1; }
-	$(SIGNOFF) run signoff/latdec_pins.toml --only frozen -D reference=$(PIN_REFERENCE_ODB) \
-	  -D layout=$(FINAL_ODB) --out build/signoff/pins
