@@ -86,8 +86,8 @@ proc cell_state {} {
   return $state
 }
 
-# A net's wire as its decoded paths: layers, points and vias in order. Length is the
-# distance along the points, and a via keeps the point where it stands.
+# A net's wire as a sorted list of its segments and vias, so that a wire that the router
+# writes again in another order still compares equal. Length runs along the points.
 set decoder [odb::dbWireDecoder]
 proc wire_record {net} {
   set wire [$net getWire]
@@ -103,26 +103,26 @@ proc wire_record {net} {
     switch -- $opcode {
       0 - 1 - 2 - 3 {
         set previous {}
-        lappend shapes [list path [[$::decoder getLayer] getName]]
       }
       4 - 5 {
         set point [lrange [$::decoder getPoint] 0 1]
-        if {$previous ne ""} {
+        if {$previous ne "" && $point ne $previous} {
           incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+          lappend shapes [list [[$::decoder getLayer] getName] {*}[lsort [list $previous $point]]]
         }
         set previous $point
-        lappend shapes $point
       }
-      6 - 7 {
+      6 {
         incr vias
-        lappend shapes via
+        lappend shapes [list via [[$::decoder getVia] getName] $previous]
       }
-      default {
-        lappend shapes $opcode
+      7 {
+        incr vias
+        lappend shapes [list via [[$::decoder getTechVia] getName] $previous]
       }
     }
   }
-  return [list $shapes $length $vias]
+  return [list [lsort $shapes] $length $vias]
 }
 
 proc wire_state {} {
@@ -185,12 +185,12 @@ foreach edit $edits {
       lassign $arguments inst_name pin_name net_name
       set iterm [find_pin $where $inst_name $pin_name]
       set net [find_net $where $net_name]
-      if {[$iterm getNet] ne "NULL"} {
-        error "$where: $inst_name/$pin_name is on [[$iterm getNet] getName], disconnect it first"
-      }
       set inst [$iterm getInst]
       if {![is_spare $inst] && "$inst_name/$pin_name" ni $freed_pins} {
         error "$where: $inst_name is no spare, and only pins that this change disconnects may be connected"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        error "$where: $inst_name/$pin_name is on [[$iterm getNet] getName], disconnect it first"
       }
       set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
       $inst setDoNotTouch 0
@@ -278,7 +278,7 @@ dict for {name record} $wires_after {
     set old [dict get $wires_before $name]
   }
   if {$shapes ne [lindex $old 0]} {
-    lappend rerouted $name
+    lappend rerouted [list $name [expr {$length - [lindex $old 1]}] [expr {$vias - [lindex $old 2]}]]
     incr length_added [expr {$length - [lindex $old 1]}]
     incr vias_added [expr {$vias - [lindex $old 2]}]
   }
@@ -308,8 +308,9 @@ foreach net $touched_nets {
   puts $fh "touched_net [$net getName]"
 }
 puts $fh "rerouted_nets [llength $rerouted]"
-foreach name $rerouted {
-  puts $fh "rerouted_net $name"
+foreach entry $rerouted {
+  lassign $entry name length vias
+  puts $fh [format "rerouted_net %s wire_um %+.3f vias %+d" $name [expr {double($length) / $units}] $vias]
 }
 puts $fh [format "wire_added_um %.3f" [expr {double($length_added) / $units}]]
 puts $fh "vias_added $vias_added"
