@@ -241,7 +241,9 @@ foreach inst $touched_insts {
 }
 
 # ROUTING
-# Only the touched nets lose their wires, and the router keeps every other wire.
+# Only the touched nets lose their wires. The router keeps the segments and vias of every other
+# net, but writes the clock nets under the spaced rule back without their TAPER marks. The rule's
+# widths are the defaults, so their drawn shapes stay the same.
 foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
