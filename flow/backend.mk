@@ -31,7 +31,7 @@ KEY_eco = $(call stage_key,$(SCRIPTS)/eco.tcl $(SCRIPTS)/decap.tcl $(BACKEND_SCR
 KEY_gds = $(call stage_key,$(SCRIPTS)/gds.py $(FINAL_DEF) $(FINAL_ODB),$(call settings,KLAYOUT_TECH GDS_% SC_LEF MACRO_LEF TECH_LEF))
 
 .PHONY: cts grt route fill final gds eco metal-eco eco-dry-run-edits views layout-views scan-description check-clock check-tree-routed handoff \
-	picture power-sources backend
+	picture power-sources backend pin-reference check-pins
 
 # CLOCK TREE CHECK
 # The tree and global-route stages stop the build when, on the stage's own estimate, a clk sink
@@ -80,9 +80,6 @@ ifeq ($(FINAL_STAGE),fill)
 	@cmp -s $(FLOW_DIR)/6_1_fill.def $(FINAL_DEF) || cp $(FLOW_DIR)/6_1_fill.def $(FINAL_DEF)
 endif
 
-gds: final
-	$(call run_stage,gds,$(FINAL_GDS),$(KLAYOUT) -zz -r $(SCRIPTS)/gds.py)
-
 # METAL-ONLY ECO
 # make metal-eco METAL_ECO_EDITS=eco/<file> rewires spares on a routed and filled block and
 # routes the touched nets alone. No cell is added, moved or resized. The result goes to its own
@@ -106,6 +103,9 @@ eco-dry-run-edits:
 	@test -f $(METAL_ECO_BASE) || { echo "eco-dry-run-edits: no base database $(METAL_ECO_BASE)"; exit 1; }
 	ECO_DRY_RUN_DB=$(METAL_ECO_BASE) ECO_DRY_RUN_EDITS=$(ECO_DRY_RUN_EDITS) $(OPENROAD) -no_init -no_splash \
 	  -threads $(NUM_THREADS) -exit scripts/eco_dry_run_edits.tcl
+
+gds: final
+	$(call run_stage,gds,$(FINAL_GDS),$(KLAYOUT) -zz -r $(SCRIPTS)/gds.py)
 
 # HAND-OFF VIEWS
 # Each corner's session extracts the block and writes its SPEF and timing model. Each mode's
@@ -215,7 +215,10 @@ backend: gds
 # final layout by stage, path class and master and writes runs/hold_buffers_<run>.txt. The
 # clock-tree and global-route stages are not timed again when they wrote their own pre-repair
 # listing (reports/<stage>_hold_before.txt). The ECO session always runs, since it also measures
-# the buffer delay of each master. The slack sessions run side by side on one thread each.
+# the buffer delay of each master in the ECO's input, and the delay session measures it in the
+# ECO's output. Each round of the ECO after the first is a stage of its own, with the listing that
+# the round wrote (reports/eco_hold_before_<round>.txt). The slack and delay sessions run side by
+# side on one thread each.
 # The table takes the hold margins from flow/config.mk, so a build made with other margins needs
 # them on the command line (r10: CTS_HOLD_MARGIN=10 GRT_HOLD_MARGIN=15 ECO_HOLD_MARGIN=20).
 HOLD_FLOW_DIR ?= $(FLOW_DIR)
@@ -236,14 +239,38 @@ hold-table:
 	  fi; \
 	  $(call hold_session,HOLD_STEP=slack HOLD_STAGE=$$stage) > $(HOLD_WORK)/slack_$$stage.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	$(call hold_session,HOLD_STEP=delay) > $(HOLD_WORK)/delay.log 2>&1 & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for stage in cts grt eco; do \
 	  if [ -f $(HOLD_WORK)/slack_$$stage.log ] && [ ! -s $(HOLD_WORK)/reports/$${stage}_hold_before.txt ]; then status=1; fi; \
 	done; \
+	test -s $(HOLD_WORK)/buffer_delay_eco.txt || status=1; \
 	if [ $$status != 0 ]; then \
-	  grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/slack_*.log; echo "hold-table: a slack session failed, logs in $(HOLD_WORK)"; exit 1; \
+	  grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/slack_*.log $(HOLD_WORK)/delay.log; \
+	  echo "hold-table: a slack or delay session failed, logs in $(HOLD_WORK)"; exit 1; \
 	fi
 	@$(call hold_session,HOLD_STEP=table) > $(HOLD_WORK)/table.log 2>&1 && test -s $(HOLD_WORK)/hold_buffers_$(RUN).txt || \
 	  { grep -h "^hold_buffers:\|Error" $(HOLD_WORK)/table.log; echo "hold-table: table step failed, see $(HOLD_WORK)/table.log"; exit 1; }
 	cp $(HOLD_WORK)/hold_buffers_$(RUN).txt runs/hold_buffers_$(RUN).txt
 	@cat runs/hold_buffers_$(RUN).txt
+
+# PIN REFERENCE
+# The pins of release 1.1, built from its commit up to the pin stage beside this build, and
+# sign-off's frozen check holding this build's final layout to their layer, shape, place and
+# order and to the same outline.
+PIN_REFERENCE_COMMIT = 3275f45
+PIN_REFERENCE_DIR = build/pins
+PIN_REFERENCE_ODB = $(PIN_REFERENCE_DIR)/reference.odb
+
+pin-reference:
+	rm -rf $(PIN_REFERENCE_DIR)/source
+	mkdir -p $(PIN_REFERENCE_DIR)/source
+	git archive $(PIN_REFERENCE_COMMIT) | tar -x -C $(PIN_REFERENCE_DIR)/source
+	$(MAKE) --no-print-directory -C $(PIN_REFERENCE_DIR)/source pins FLOW_DIR=$(abspath $(PIN_REFERENCE_DIR))/flow \
+	  NUM_THREADS=$(NUM_THREADS)
+	cp $(PIN_REFERENCE_DIR)/flow/2_3_pins.odb $(PIN_REFERENCE_ODB)
+
+check-pins:
+	@test -f $(PIN_REFERENCE_ODB) || { echo "check-pins: no $(PIN_REFERENCE_ODB), run make pin-reference"; exit 1; }
+	$(SIGNOFF) run signoff/latdec_pins.toml --only frozen -D reference=$(PIN_REFERENCE_ODB) \
+	  -D layout=$(FINAL_ODB) --out build/signoff/pins
