@@ -228,6 +228,77 @@ gives none), enable setup slack at each copy, slew at buffer inputs (up to 59.3 
 at SS in the trial, which no check judges), or at-speed capture and self-test
 through the new memory taps.
 
+Spare cells review
+------------------
+
+The plan's *Spare cells and decoupling* section was reviewed against the
+requirements, the plan's other sections, the flow scripts and r17's reports, for
+failures of the next metal-only change and against the budgets. The review read
+the kit's LEF and Liberty for sizes and clock-pin energy. No run was made for the
+review. The rows name the trial build r18 and the release run r19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The section had the ECO stage remove fill and decap and legalize new cells. A spare reconnection made by that stage adds and moves cells, so a metal-only change would fail sign-off's ``frozen`` check on ``base_layers``.
+     - A metal-only change has its own stage (``make metal-eco``): no cell added, moved or removed, fill and decap kept, only the named nets rerouted.
+     - the dry run on a copy of r19's routed block, judged by sign-off ``frozen`` keeping ``base_layers``, and the same with one spare moved (must fail)
+   * - E2
+     - medium
+     - Spare flops sit on the ungated tree, 30 to 60 ps ahead of gated flops at SS. A new bit feeding a gated register can miss hold at FF, and the mix had no delay cell.
+     - One ``HB4xp67`` a cluster. The spares are LVT for setup on ECO wires.
+     - the spare check counts the kind; the timing of a real fix is judged at its own sign-off
+   * - E3
+     - medium
+     - An enable feeds all copies of its gate (up to 70 um apart). An x1 spare in front of the longest enable would drive every copy's ``ENA``.
+     - The plan makes the change at the enable's source and redrives with the cluster's ``BUFx4f``.
+     - not covered by a run; the dry run changes one copy's enable only
+   * - E4
+     - medium
+     - No spare flop is on ``reg_clk`` or ``tck``. A fix in ``reg_if``'s staging logic that needs a state bit would cross into ``clk`` and fail ``crossings``.
+     - Not done in this release. ``reg_clk`` spares would change the chains' lockup count and the stitch's clock ends.
+     - open
+   * - E5
+     - medium
+     - ``SDFHx1`` has only ``QN`` and no reset, and the cluster had no constant 1, so ``OA21`` or ``OAI22`` could not serve as ``OR2`` or ``NOR2`` without an inverter, and a state bit with enable and clear needs more gates than the text allowed for.
+     - A ``TIEHIx1`` spare in each cluster, and the state-bit recipe in the plan.
+     - the spare check (kinds and counts)
+   * - E6
+     - medium
+     - Nothing held the final layout to the reach, the area share or the tie rules, and the draft settings already had a tie serving four spares against the section's three.
+     - ``make check-spares`` on the final database, run among the own checks, seen to fail on planted layouts. The section now allows four spares and eight inputs a tie.
+     - the spare check in r18 and r19, and its planted failures
+   * - E7
+     - low
+     - Several figures were wrong: a cluster is 2.49 um2, not 2.30, 62 clusters would give 2.1% not 1.7%, and r17 stitched 9,069 flops, not 9,155.
+     - Figures taken from the spares stage's report. The stage stops if the share leaves 1.5 to 3%.
+     - the spares stage's report in r19
+   * - E8
+     - low
+     - The insertion delay of spare flops in the north-east band, the farthest part of the core from the ``clk`` port, was not estimated.
+     - The tree check holds them to the same bars as every sink at the tree stage and after global routing.
+     - the tree check and sign-off ``clocks`` in r19
+   * - E9
+     - low
+     - Some reasons were wrong: the spares do not match the netlist's mostly RVT gates, tie-cell leakage does not bound a decap's gate leakage, M1 carries no signal wires, and sign-off's cell count might include decap.
+     - Reasons corrected in the section. Decap leakage is listed as unmodelled.
+     - sign-off's ``placed_cells`` figure in r18 and r19
+
+The review found the reach argument (checkerboard radius 16 um, 22 um after the
+added clusters, 24.5 um with the cluster's extent), the tie loads (at most eight
+inputs), the spare flops' clock and scan connections, the power, hold-buffer, cell
+and start-utilization estimates, the protection from repair (``dont_touch`` on gates,
+ties and tie nets, ``FIXED`` flops with every other scan flop on the dont-use list)
+and the decap's placement before routing sound.
+
 Open points
 -----------
 

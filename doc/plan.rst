@@ -772,9 +772,9 @@ The fixes that this block is most likely to need late are an enable or a select
 changed, a state bit added, a comparator or counter bit, and a mux leg. The mix of
 one cluster follows them and the netlist's own cell histogram, in which the
 commonest gates after the scan flops are ``AO21`` (7,412 in r17), ``OA21``, ``INV``,
-``NAND2``, ``NOR2`` and ``XNOR2``. Every spare is an LVT cell (``_L``) at the drive
-that the netlist uses most, so that a spare's delay is close to that of the gate it
-stands in for.
+``NAND2``, ``NOR2`` and ``XNOR2``. Most of the netlist's gates are RVT, but every spare
+is an LVT cell (``_L``), so that a fix keeps its setup margin across the longer wires of
+an ECO. The delay cell is there for the hold side of the same wires.
 
 ============== ===== ============================================================
 cell           count use
@@ -782,7 +782,8 @@ cell           count use
 ``SDFHx1``     2     a state or counter bit; the scan flop of every register
 ``INVx2``      2     polarity of an enable or a select
 ``BUFx2``      1     a tap off a long net
-``BUFx4f``     1     a repeater for an ECO wire of 50 um or more
+``BUFx4f``     1     a repeater for an ECO wire of 50 um or more, or to redrive an enable
+``HB4xp67``    1     a hold delay for a new path between a fast and a late branch
 ``NAND2x1``    2     an enable term
 ``NOR2x1``     2     an enable term
 ``AND2x2``     1     an enable term without an inverter
@@ -794,14 +795,20 @@ cell           count use
 ``OAI22x1``    1     a comparator bit pair
 ``XOR2x2``     1     a counter bit or a comparator bit
 ``XNOR2x2``    1     an equality bit
+``TIEHIx1``    1     a constant 1, so that ``OA21`` or ``OAI22`` can serve as ``OR2`` or ``NOR2``
 ============== ===== ============================================================
 
-A cluster holds 19 spares of 2.30 um2, and eight ``TIELOx1`` ties. A spare clock
+A cluster holds 21 spares of 2.64 um2, and eight ``TIELOx1`` ties of 0.35 um2. A spare clock
 gate is left out. Its clock input would have to be tied, and both the tree check
 and sign-off's ``clocks`` check take an unclocked gate for an error. A fix to a
 gated register's enable is made with spare gates in front of the existing gate's
-``ENA`` pin, and a new state bit uses a free-running spare flop with an ``AO22`` leg
-that holds its value.
+``ENA`` pin. An enable feeds every copy of its gate (up to 70 um apart), so a changed
+enable is made at the enable's source and, where it drives many copies, redriven
+with the cluster's ``BUFx4f``. A new state bit uses a free-running spare flop with an
+``AO22`` leg that holds its value (``D = en ? new : state``). ``SDFHx1`` has only
+``QN`` and no reset, so the bit is stored inverted and a synchronous clear costs an
+``AND2`` or ``NOR2``. One cluster builds one such bit; the neighbouring clusters
+are within one pitch.
 
 Pattern and reach
 ~~~~~~~~~~~~~~~~~
@@ -816,9 +823,10 @@ about 14,800 logic cells stand in the four 30 um channels, a quarter of the
 design. Near the memories, dropped centres leave holes, so the flow then adds a
 cluster at the nearest legal point to the free point farthest from any cluster,
 until no free point of the core lies more than ``SPARE_REACH`` (22 um) from a
-centre. On this floorplan that gives about 62 clusters (44 on the checkerboard and
-18 added), 143 um2 of spares or about 1.7% of the standard-cell area, with 124
-spare flops and 496 ties.
+centre. On this floorplan that gives 64 clusters (47 on the checkerboard and 17
+added), 169 um2 of spares or 2.2% of the synthesized cells' area, with 128 spare
+flops, 512 ties and 1,856 cells in all. The stage stops if the share falls outside
+1.5 to 3%.
 
 A cluster spans four rows and about 3 um, so each kind lies within 1.5 um of the
 centre in x and 1 um in y. Every logic cell is therefore within 22 + 2.5 = 24.5 um
@@ -830,7 +838,7 @@ Ties and names
 ~~~~~~~~~~~~~~
 
 Each spare input is tied low through a ``TIELOx1`` in the same row, at most 1.5 um
-from the input, and each tie serves at most three spares and eight inputs, so that
+from the input, and each tie serves at most four spares and eight inputs, so that
 no tie net leaves its cluster and a fix that takes a spare reroutes only that
 cluster's tie wire. No spare input is on a rail or left floating. The spare flops'
 ``D`` is tied the same way, and their ``SI``, ``SE`` and ``CLK`` are connected as
@@ -850,21 +858,30 @@ Stages
   builder stops on a ``dont_touch`` sink, but they are ``FIXED``, and the dont-use
   list bars every other scan flop, so no repair can resize them.
 * The stitcher takes the spare flops like every other ``SDFH`` on ``clk``: they are
-  stitched in placement order, the 16 chains stay within 1% (9,155 flops and 124
-  spares give 580 or 581 a chain), and every chain still ends on a ``clk`` flop.
+  stitched in placement order, the 16 chains stay within 1% (9,069 scan flops and
+  128 spares give 574 or 575 a chain), and every chain still ends on a ``clk`` flop.
   ``SE`` is on ``scan_en`` from the stage on, so that the stitcher's enable tree
   includes them.
 * The tree builder takes them as ungated ``clk`` sinks. Hold repair may buffer their
   scan hops, as for any flop.
-* The ECO's repair leaves them alone for the same reasons, and its legalization
-  cannot move a ``FIXED`` cell. Fill places fillers around them.
+* The ECO stage's repair leaves them alone for the same reasons, and its
+  legalization cannot move a ``FIXED`` cell. Fill places fillers around them.
+* Global connection skips ``dont_touch`` cells, so the stage joins their supplies
+  before it marks them.
+* A later metal-only change uses its own stage (``make metal-eco``), never the ECO
+  stage above, which adds and moves cells. It adds, moves and removes no cell, keeps
+  fill and decap, rewires only the spares and nets that the change names, and
+  reroutes those nets alone.
 
 A spare flop clocks on every ``clk`` edge. The Liberty gives ``SDFHx1`` about 1.5 fJ
 of clock-pin energy a cycle at TT and 0.49 fF of pin load, about 1.5 uW at 850 MHz,
-so the 124 spare flops and their share of the tree add roughly 0.25 mW to the
+so the 128 spare flops and their share of the tree add roughly 0.25 mW to the
 logic's 13.34 mW of r17, against a limit of 14.6 mW. Their scan hops
 add at most one hold buffer each, so hold buffers stay under 3,500 if the rest is
-as in r17 (3,132). The clusters add about 1,700 cells to 57,655.
+as in r17 (3,132). The clusters add 1,856 cells to 57,655. Some spare flops stand
+in the north-east band, the farthest part of the core from the ``clk`` port, and
+the tree check at the tree stage and at global route holds their insertion to the
+same bars as every other sink.
 
 The spares' inputs are tied and their outputs are unloaded (the flops' ``QN``
 drives the next scan input only), so functional logic never sees them. Equivalence
@@ -880,23 +897,26 @@ after routing would break the spacing to wires already there. The flow uses the
 kit's ``DECAPx10``, ``DECAPx6``, ``DECAPx4``, ``DECAPx2`` and ``DECAPx1`` in RVT
 (``_R``), the flavour with the lowest leakage. Each free gap of a row is scored by
 the current drawn at the clock edges near it: clock-gate copies and clock buffers
-weigh 4, flops and latches 1, counted within 3 um in x and five rows in y. Gaps are
-filled whole, best score first and largest cell first, until the decap covers
-``DECAP_SHARE`` (half) of the free row area. The score puts the gaps beside the
+weigh 4, flops and latches 1, counted in 3 um by five-row bins around the gap. Gaps
+of at least 0.54 um (``DECAPx4``) are filled whole, best score first and largest
+cell first (``DECAPx10``, ``x6``, ``x4``), until the decap covers ``DECAP_SHARE``
+(half) of the free row area or no gap with a clock-edge cell nearby is left. The score puts the gaps beside the
 clock-gate copies and the tree's leaf buffers first, then those among the densest
 registers, which are the lanes', the estimator's and ``ctx_fetch``'s words. No
-decap goes within ``DECAP_SPARE_HALO`` (2 um) of a spare, which leaves the spares'
-surroundings to fill cells, so that an ECO wire that reaches a spare's pins meets no
-decap shapes on M1. Fill then takes the rest of the free area.
+decap goes within ``DECAP_SPARE_HALO`` (2 um) of a spare. Those sites keep fill,
+which a later change of all layers can replace with cells beside the spares without
+removing decap. Signals route on M2 and above, so decap stands in the way of no ECO
+wire. Fill then takes the rest of the free area.
 
 The ECO removes fill and decap before it legalizes its new cells, and places both
-again in the same way before it routes. In r17 the free row area outside the
-memories was about 15,000 um2, so half of it is about 7,500 um2, or about 23,000
-decap cells if all were ``DECAPx10``. The run record gives the count and area by
-cell. The decap cells have no Liberty view, so neither the flow nor sign-off counts
-their leakage. A decap is a transistor pair with tied gates, as a tie cell is, so
-we bound its leakage by the Liberty leakage of ``TIEHIx1`` and ``TIELOx1`` (RVT, TT)
-scaled by width, and give that figure beside the logic power.
+again in the same way before it routes. On the globally routed block of the trial
+build r18 the rule gives 4,403 um2 of decap in 18,646 cells, 33% of the 13,509 um2
+of free row area in gaps of 0.54 um or more. The other gaps have no clock-edge cell
+nearby. The run record gives the count and area of the release
+build by cell. The decap cells have no Liberty view, so neither the flow nor
+sign-off counts their leakage. A decap leaks mainly by gate tunnelling, which the
+kit does not model for any cell, so its leakage is left unmodelled and listed as
+such. Decap, like fill, is not counted among the block's cells.
 
 Test
 ----
