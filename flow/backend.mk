@@ -198,11 +198,13 @@ handoff:
 	$(PYTHON) $(SCRIPTS)/manifest.py --run $(RUN) --source $(FINAL_ODB) $(HANDOFF_DIR)
 	@ls -l $(HANDOFF_DIR)
 
-# LAYOUT PICTURE
-# The README's picture of the final layout.
+# LAYOUT PICTURES
+# The README's pictures of the final layout and of its spare clusters among the memories.
 picture:
 	FINAL_ODB=$(FINAL_ODB) PICTURE_OUT=doc/images/latdec.png $(OPENROAD) -no_init -no_splash \
 	  -threads $(NUM_THREADS) -exit scripts/draw_layout.tcl
+	FINAL_ODB=$(FINAL_ODB) PICTURE_OUT=doc/images/latdec_spares.png $(OPENROAD) -no_init -no_splash \
+	  -threads $(NUM_THREADS) -exit scripts/draw_spares.tcl
 
 # SUPPLY FEED POINTS
 power-sources: pdn
