@@ -27,7 +27,7 @@ KEY_cts = $(call stage_key,$(SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS) $(DPL_OUT) $(FL
 KEY_global_route = $(call stage_key,$(SCRIPTS)/global_route.tcl $(BACKEND_SCRIPTS) $(CTS_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER GRT_%))
 KEY_detail_route = $(call stage_key,$(SCRIPTS)/detail_route.tcl $(SCRIPTS)/decap.tcl $(BACKEND_SCRIPTS) $(GRT_OUT),$(call settings,GRT_% DRT_% DECAP_% SPARE_PREFIX))
 KEY_fill = $(call stage_key,$(SCRIPTS)/fill.tcl $(BACKEND_SCRIPTS) $(ROUTE_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER FILL_%))
-KEY_eco = $(call stage_key,$(SCRIPTS)/eco.tcl $(SCRIPTS)/decap.tcl $(BACKEND_SCRIPTS) $(FILL_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER GRT_% DRT_% DECAP_% SPARE_PREFIX FILL_% ECO_%))
+KEY_eco = $(call stage_key,$(SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS) $(FILL_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER GRT_% DRT_% DECAP_% SPARE_PREFIX FILL_% ECO_%))
 KEY_gds = $(call stage_key,$(SCRIPTS)/gds.py $(FINAL_DEF) $(FINAL_ODB),$(call settings,KLAYOUT_TECH GDS_% SC_LEF MACRO_LEF TECH_LEF))
 
 .PHONY: cts grt route fill final gds eco metal-eco eco-dry-run-edits views layout-views scan-description check-clock check-tree-routed handoff \

@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] decap.tcl]
 
 load_corners 6_1_fill.odb
 set_tree_wire_rc
@@ -49,7 +48,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$round > 1 && [converged]} {
     break
   }
-  remove_fillers
+  # Only the fill goes. The decap stays fixed where the route stage placed it, and
+  # legalization steps around it. remove_fillers would take the decap too, and a trial that
+  # placed it again in every round crashed in its second round.
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+    }
+  }
   set before [cell_state]
   global_route -start_incremental
 
@@ -142,10 +148,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   puts "ECO round $round cells: [expr {[llength [[block] getInsts]] - [dict size $before]}] added, $touched new, resized or moved"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
 
-  # Fill removal took the decap too, so it goes back before the router runs.
-  place_decap $reports/eco_decap_$round.txt
-  check_placement -verbose
-
   # Every signal net loses its wires and keeps its guides. With only the touched nets
   # unrouted, the router's search on the routed block grew to 936,150 markers and did not
   # converge; from the guides it routes the whole block as the route stage does.
@@ -169,6 +171,20 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 puts "ECO rounds run: [expr {$round - 1}] of $::env(ECO_ROUNDS)"
 
 # REPORTS
+set decap_area 0.0
+set decap_cells 0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[string match DECAP* [$master getName]]} {
+    set decap_area [expr {$decap_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr decap_cells
+  }
+}
+set fh [open $reports/eco_decap.txt w]
+puts $fh [format "decap_area_um2 %.1f" $decap_area]
+puts $fh "decap_cells $decap_cells"
+close $fh
+
 set violations 0
 if {[file exists $reports/eco_drc.rpt]} {
   set fh [open $reports/eco_drc.rpt]
