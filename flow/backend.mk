@@ -67,8 +67,14 @@ fill: route
 	$(call run_stage,fill,$(FILL_OUT),$(call run_openroad,fill))
 	@cat $(FLOW_DIR)/reports/fill_timing.txt $(FLOW_DIR)/reports/final_summary.txt
 
+# One session a round, until a round reaches the targets or ECO_ROUNDS have run.
+ECO_COMMAND = ( rm -f $(FLOW_DIR)/reports/eco_converged; for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  ECO_ROUND=$$round $(call run_openroad,eco) || exit 1; \
+	  test -f $(FLOW_DIR)/reports/eco_converged && exit 0; \
+	done; exit 0 )
+
 eco: fill
-	$(call run_stage,eco,$(ECO_OUT),$(call run_openroad,eco))
+	$(call run_stage,eco,$(ECO_OUT),$(ECO_COMMAND))
 	@cat $(FLOW_DIR)/reports/eco_timing.txt
 	@cmp -s $(ECO_OUT) $(FINAL_ODB) || cp $(ECO_OUT) $(FINAL_ODB)
 	@cmp -s $(FLOW_DIR)/6_2_eco.def $(FINAL_DEF) || cp $(FLOW_DIR)/6_2_eco.def $(FINAL_DEF)

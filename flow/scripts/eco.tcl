@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners 6_1_fill.odb
+# Each round is a session of its own, on the block that the round before it wrote. The
+# trial r18 ran its rounds in one session and crashed (signal 11) in the second round's
+# repair, twice, at different steps.
+set round $::env(ECO_ROUND)
+load_corners [expr {$round == 1 ? "6_1_fill.odb" : "6_2_eco.odb"}]
 set_tree_wire_rc
 set_dont_use $::env(GPL_DONT_USE)
 set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
@@ -37,17 +41,18 @@ proc converged {} {
     min([corner_slack ss min], [corner_slack ff min]) >= $::env(ECO_HOLD_TARGET)}]
 }
 
-time_routed_block $flow_dir/6_2_eco_before.spef eco_before
+if {$round == 1} {
+  time_routed_block $flow_dir/6_2_eco_before.spef eco_before
+} else {
+  time_routed_block $flow_dir/6_2_eco_before_$round.spef eco_before_$round
+}
 set slew_limit [expr {$::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 
-# ROUNDS
-# Each round repairs on extracted wires that include the cells of the rounds before it: insert,
-# legalize, route, extract, time. Rounds stop once setup and hold reach their targets.
+# ROUND
+# A round repairs on extracted wires that include the cells of the rounds before it: insert,
+# legalize, route, extract, time. The flow runs rounds until one reaches the targets.
 set far_buffers 0
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  if {$round > 1 && [converged]} {
-    break
-  }
+if 1 {
   # Only the fill goes. The decap stays fixed where the route stage placed it, and
   # legalization steps around it. remove_fillers would take the decap too, and a trial that
   # placed it again in every round crashed in its second round.
@@ -104,8 +109,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net -load_pins $pins \
       -location [list [microns $x] [microns $y]] \
-      -buffer_name eco_slew_$far_buffers -net_name eco_slew_net_$far_buffers
-    puts "far-pin slew: $count loads of $net_name on eco_slew_$far_buffers"
+      -buffer_name eco_slew_${round}_$far_buffers -net_name eco_slew_net_${round}_$far_buffers
+    puts "far-pin slew: $count loads of $net_name on eco_slew_${round}_$far_buffers"
     incr far_buffers
   }
   puts "far-pin slew: $far_buffers buffers after round $round"
@@ -168,7 +173,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   write_def $flow_dir/6_2_eco.def
   time_routed_block $flow_dir/6_2_eco.spef eco_round_$round
 }
-puts "ECO rounds run: [expr {$round - 1}] of $::env(ECO_ROUNDS)"
+file delete $reports/eco_converged
+if {[converged]} {
+  close [open $reports/eco_converged w]
+}
+puts "ECO rounds run: $round of $::env(ECO_ROUNDS)"
 
 # REPORTS
 set decap_area 0.0
