@@ -186,10 +186,13 @@ What did not go as planned, and what was not checked
   6_1_fill.odb, so its delay is not measured``): the ECO's second round put one
   ``BUFx2`` cell on a hold path, and the table measures each master's delay on the
   fill stage's database. Its netlist step's count by stage, class and master stands
-  in above; the pre-repair slack columns of the table were not produced.
-* The table of the flow's and sign-off's slack says in its generated note that
+  in above. After the release, the script was made to count each ECO round as a
+  stage and to measure masters on the ECO's output too, and
+  ``runs/hold_buffers_r17.txt`` is its table of r17 (3,132 buffers, as counted here).
+* The table of the flow's and sign-off's slack said in its generated note that
   the ECO read its SDC before the parasitics. That held up to r12; r16 and r17
-  read it after, as the table's Causes section says.
+  read it after. The note was corrected after the release and the table generated
+  again with the same figures.
 * The clock-gating table of r17 (``runs/clock_gating_r17.rst``) was made from the
   same RTL as r12's and this run's power report.
 * The tree check's margins were not measured on more than this build.
