@@ -12,7 +12,11 @@ built from a fresh clone into an empty build folder. r11 and r13 are the flow's 
 figures, r13's after its ECO. r14 ran ``00afcee`` with the outline of ``22c0e34``
 set in its settings before that commit, and r15 is the series of tree trials on
 r14's placement that ended in ``cfb3434``'s tree (listed at its last trial, by
-the flow's global-route figures, with the flow of ``cfb3434``).
+the flow's global-route figures, with the flow of ``cfb3434``). r18 reused r17's
+stages up to the scan swap and ran the spare and decap stages from the working tree
+before and while they were committed (up to ``4766d1c``); its figures are the
+flow's own after its ECO's first round, before the second round crashed. r19 was
+built from a fresh clone into an empty build folder.
 
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
 run  commit  LANES stage reached    WNS ns TNS ns hold ns overflow DRC area um2 cells  record
@@ -35,6 +39,8 @@ r14  00afcee 3     global route     0.000  0.000  +0.003  0        n/a n/a      
 r15  cfb3434 3     global route     0.000  0.000  -0.001  0        n/a n/a      n/a    r14
 r16  cfb3434 3     sign-off FAIL    +0.014 0.000  +0.013  0        0   8339     57,542 r16
 r17  3275f45 3     release PASS     +0.024 0.000  +0.014  0        0   8351     57,655 r16
+r18  4766d1c 3     ECO, stopped     -0.005 -0.005 +0.010  0        0   n/a      n/a    r18
+r19  e7c4dc9 3     release PASS     +0.015 0.000  +0.014  0        0   8606     59,920 r18
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
 
 Power is not in the table. At the workload of r10, sign-off's ``power_mw`` is
@@ -48,3 +54,7 @@ In r12, with the clock gates, sign-off's ``power_mw`` is 71.6 mW and the block d
 42.5 mW by the specification's figures (12.5 mW of logic and 30.0 mW of memories).
 In r17, with the gates copied at their flops, ``power_mw`` is 72.5 mW and the block
 draws 43.3 mW (13.3 mW of logic, of which 5.3 mW is the clock network).
+
+In r19, with 64 spare clusters and 4,402.5 um2 of decap, ``power_mw`` is 72.9 mW and
+the block draws 43.7 mW (13.7 mW of logic, of which 5.5 mW is the clock network and
+0.14 mW the spares). The decap's leakage is in neither figure.
