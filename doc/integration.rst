@@ -5,8 +5,8 @@ Latent entropy decoder: integration notes
 inside and no hierarchy to be timed apart. The chip sees the ports of the
 interface notes (*Latent entropy decoder: interface*), three asynchronous clocks,
 one reset for each clock, a JTAG TAP that starts the memory self-test, and the
-scan chains. The figures here are from run r17 in the run table, the build of
-release 1.1 that the hand-off views come from, unless a figure names another
+scan chains. The figures here are from run r19 in the run table, the build of
+release 1.2 that the hand-off views come from, unless a figure names another
 source.
 
 Hand-off views
@@ -50,14 +50,14 @@ at their flops and sit at the leaves of ``clk``'s tree, and every memory clock p
 hangs on the tree through a buffer of its own (see the plan, *Clocking*), so the
 insertion delay of ``clk`` below counts flops, memories and gates. These are the
 largest insertion delays from the clock port to any clock pin in ``func``,
-measured on r17 by ``scripts/check_clock.tcl``:
+measured on r19 by ``scripts/check_clock.tcl``:
 
 =========== ======== ======== ========
 clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     272.8    222.1    197.6
-``reg_clk`` 164.2    127.3    109.1
-``tck``     84.2     63.8     52.8
+``clk``     273.1    224.5    201.5
+``reg_clk`` 165.0    124.9    105.8
+``tck``     81.4     61.5     50.7
 =========== ======== ======== ========
 
 In ``shift`` the same tree is used and the check gives at most these figures. The
@@ -93,17 +93,17 @@ ports                            clock       budget
 
 In ``shift`` every port gets half a period of its clock. The clock periods are
 those of the plan (*Clocks and resets*, *Modes*). Every budget was met in every
-mode and corner of r17, with setup at least +24.5 ps and hold at least +13.9 ps.
+mode and corner of r19, with setup at least +15.3 ps and hold at least +14.1 ps.
 
 The means of the registers' clock arrivals in ``func``, as sign-off reported them
-for r17, are:
+for r19, are:
 
 =========== ======== ======== ========
 clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     204.0    160.8    138.9
-``reg_clk`` 139.1    106.6    89.7
-``tck``     63.2     48.3     40.3
+``clk``     204.4    161.5    139.8
+``reg_clk`` 139.0    106.5    89.5
+``tck``     62.1     47.4     39.5
 =========== ======== ======== ========
 
 The Liberty models carry the block's own clock insertion, so a top-level timing run
@@ -132,21 +132,21 @@ Power and supply
 ----------------
 
 At the workload of ``test=workload`` (eight tiles back to back, ``func``, TT) the
-block draws 43.3 mW in r17, with the memories at the specification's figures of
+block draws 43.7 mW in r19, with the memories at the specification's figures of
 3 mW for a 256x128 or 64x256 and 1.5 mW for a 128x64. The logic's part comes from
 sign-off's per-instance power report. Sign-off's own figure (``power_mw``) for the
-same run is 72.5 mW, because it adds each memory's specification figure to the
+same run is 72.9 mW, because it adds each memory's specification figure to the
 power of the memory's Liberty view, and the kit's placeholder views already give
 29.1 mW for the twelve memories. Both figures are estimates, because the memories
 have typical views only.
 
 =============================== ============= =======================
-r17, workload, TT               specification sign-off ``power_mw``
+r19, workload, TT               specification sign-off ``power_mw``
 =============================== ============= =======================
-logic                           13.3 mW       13.3 mW
+logic                           13.7 mW       13.7 mW
 memories, Liberty views         not counted   29.1 mW
 memories, 3 or 1.5 mW each      30.0 mW       30.0 mW
-block                           43.3 mW       72.5 mW
+block                           43.7 mW       72.9 mW
 =============================== ============= =======================
 
 ``make block-power`` derives these parts from a sign-off run and fails when they
@@ -169,9 +169,9 @@ the LEF are the M9 straps of VDD and VSS. The array is placed as follows:
 bumps elsewhere over the block the IR check must be run again with the chip's own
 sources.
 
-The static drop in r17 is 1.31% on VDD (9.2 mV) and 1.17% on VSS (8.2 mV), with
-ideal supplies at the feed points and sign-off's 72.5 mW of load, against 2.4%.
-That load is larger than the 43.3 mW of
+The static drop in r19 is 1.38% on VDD (9.6 mV), with ideal supplies at the feed
+points and sign-off's 72.9 mW of load, against 2.4%. That load is larger than the
+43.7 mW of
 the specification's figures, but the extra part sits at the memories. The workload
 run spends about 39% of its cycles between tiles, so the logic draws about 1.6 times
 its run average while it decodes, and the drop in the logic's rows at 1.25 times
@@ -207,23 +207,53 @@ from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths, the lockup
 latches and the inverting scan flops are described in the plan, *Test*, and the
 chain description of each build gives every chain's order and polarity. The flow
 ends every chain on a ``clk`` flop, and a chain that holds ``reg_clk`` flops shifts
-them first. In r17 every chain ends on a ``clk`` flop. The order
+them first. In r19 every chain ends on a ``clk`` flop, some of them on a spare
+flop. The order
 follows the placement, so the lengths, and with them the polarity, can change from
 one build to the next.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers hold 64 spare clusters for a later change in metal alone. Each
+cluster holds two ``SDFHx1`` scan flops, two ``INVx2``, ``BUFx2``, ``BUFx4f``,
+``HB4xp67``, two ``NAND2x1``, two ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AO21x1``,
+``OA21x2``, ``AO22x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``XNOR2x2`` and a
+``TIEHIx1`` (all LVT), and eight ``TIELOx1`` ties. Every spare input is tied low
+through its cluster's ties. The spare flops are clocked by ``clk``, sit on the scan
+chains and load a constant in functional mode, so the chain description lists
+them among the flops of their chain. Every spare and tie is named
+``spare_<cluster>_<kind><n>`` and is fixed in place. The clusters stand on a 16 um
+checkerboard over the standard-cell area, memory channels included, with clusters
+added near the memories, and ``spares_plan.txt`` in the build folder gives every
+spare's cell, place and tie. The picture ``doc/images/latdec_spares.png`` shows
+them among the memories.
+
+A metal-only change is made by ``make metal-eco METAL_ECO_EDITS=eco/<file>`` on the
+routed block. The edit file disconnects and connects pins and creates nets. Only
+spares and the pins that the change rewires may be touched, and the stage adds,
+moves and removes no cell, keeps fill and decap, and routes only the touched nets.
+Sign-off's ``frozen`` check, with ``base_layers``, pins, pin order and outline
+kept, is configured in ``signoff/latdec_eco.toml``. Where the router finds no
+access point for a pin of an untouched net (``DRT-1231``), that pin is
+disconnected and connected again in the edit file, so that its net is rerouted
+with the change. A change that uses spares must still pass the whole sign-off with
+its own configuration.
 
 Known weak points
 -----------------
 
-* The margins are +24.5 ps of setup at SS and +13.9 ps of hold at FF in r17. The
+* The margins are +15.3 ps of setup at SS and +14.1 ps of hold at FF in r19. The
   ECO routes the whole block again in each round, and its last extraction is the
   one sign-off reads.
-* Clock gates with ``scan_en`` as their test enable hold 7,591 of the 9,155 flops.
+* Clock gates with ``scan_en`` as their test enable hold 7,591 of the 9,155
+  functional flops; the 128 spare flops are ungated.
   Capture patterns must model the gates, since a gated register captures only where
   its enable is set.
 * The memories have typical views only, so every path through a memory, the power
   and the IR drop are estimates. No SS or FF view of the memories exists to check
   them against.
-* The GDS holds the memories as empty cells. Sign-off in r17 checked DRC and LVS
+* The GDS holds the memories as empty cells. Sign-off in r19 checked DRC and LVS
   with the memories taken as their LEF pins, and the kit has no LVS deck, so the
   metal was traced to the cells' pins and no device was extracted. The DRC deck
   ran on 85 of the die's 425 windows.
@@ -232,5 +262,7 @@ Known weak points
 * The r10 layout of release 1.0 was stitched before chains were held to ``clk``
   ends, and its chains 0, 1 and 15 end on ``reg_clk`` flops. Its sign-off took those
   scan outputs with a crossing entry that the configuration no longer holds.
+* No spare flop is on ``reg_clk`` or ``tck``, and the decap's leakage is in no
+  power figure, since the kit gives decap no Liberty view.
 * Four mutants of the sign-off draw survive every bench run. The reasons are in
   *Design review*, *Open points*.

@@ -590,7 +590,9 @@ the extracted block was 4.7 ps off the mean, which hid a setup miss of 4.2 ps on
 that include its own cells (insert, legalize, route, write, extract, time), up to
 ``ECO_ROUNDS`` = 3, and stops once setup and hold reach 10 ps and no pin is over
 the slew limit of 0.32 ns at SS. The block is written before each extraction,
-since extraction drops the router's patches.
+since extraction drops the router's patches. Each round is a session of its own on
+the block that the round before it wrote, because the trial r18, whose rounds ran in
+one session, crashed twice in its second round.
 
 Clock gating
 ------------
@@ -908,8 +910,9 @@ which a later change of all layers can replace with cells beside the spares with
 removing decap. Signals route on M2 and above, so decap stands in the way of no ECO
 wire. Fill then takes the rest of the free area.
 
-The ECO removes fill and decap before it legalizes its new cells, and places both
-again in the same way before it routes. On the globally routed block of the trial
+The ECO removes only the fill before it legalizes its new cells. The decap stays
+fixed, so the legalizer steps around it, and fill takes the gaps again after the
+ECO's routing. On the globally routed block of the trial
 build r18 the rule gives 4,403 um2 of decap in 18,646 cells, 33% of the 13,509 um2
 of free row area in gaps of 0.54 um or more. The other gaps have no clock-edge cell
 nearby. The run record gives the count and area of the release
@@ -957,7 +960,8 @@ branches, 5 um bands     8,969        80                   4                24,7
 
 In r12, with the clock gates, the placement gives 8,742 hops within one branch,
 307 between branches and 4 between clocks. The chains hold 566 or 567 flops with
-four lockup latches in all, as in r10, and every chain ends on a ``clk`` flop. The counts follow the
+four lockup latches in all, as in r10, and every chain ends on a ``clk`` flop. With the
+128 spare flops, r19's chains hold 574 or 575 flops with five lockup latches. The counts follow the
 netlist and the placement, so they can move by a few flops from one run to the
 next. r10 was stitched before chains were held to ``clk`` ends, and its chains 0,
 1 and 15 end on ``reg_clk`` flops.
