@@ -75,7 +75,7 @@ Addresses count 32-bit registers. Unlisted addresses read 0 and ignore writes.
 ======== ================ ===== ====================================================
 address  name             type  contents
 ======== ================ ===== ====================================================
-0x0000   ``ID``           RO    0x4C440001
+0x0000   ``ID``           RO    0x4C440002 (release 1.3; 0x4C440001 before)
 0x0001   ``CONFIG``       RO    bits 3:0: ``LANES``
 0x0002   ``CTRL``         RW    bit 0 ``ENABLE``: the decoder may start tiles. Bit 1
                                 ``CLEAR``: write 1 to zero the counters below; it
@@ -128,10 +128,12 @@ Shift-IR and Shift-DR states.
 ============ ==== ======== ====================================================
 instruction  code data reg action
 ============ ==== ======== ====================================================
-IDCODE       0001 32 bits  captures 0x11ADC001. Selected after reset.
+IDCODE       0001 32 bits  captures 0x21ADC001 (release 1.3; 0x11ADC001
+                           before). Selected after reset.
 MBIST_RUN    1000 1 bit    while this instruction is current, BIST is
-                           requested. A run starts at each rising edge of the
-                           request as seen in ``clk``.
+                           requested. Each rising edge of the request as seen
+                           in ``clk`` starts a run, deferred while the
+                           decoder is decoding (below).
 MBIST_STATUS 1001 16 bits  captures the BIST status below
 BYPASS       1111 1 bit    captures 0. Every other code also selects BYPASS.
 ============ ==== ======== ====================================================
@@ -141,6 +143,36 @@ fail bit of memory ``m``. The memories are numbered ``u_ft_mem[0..3]`` as 0 to 3
 ``u_wt_mem`` as 4, ``u_grp_mem[0..3]`` as 5 to 8 and ``u_cdf_mem[0..N-1]`` as 9 to
 8+N. A run clears the status at its start and sets ``DONE`` at its end. ``rst_n``
 clears the status and stops a run.
+
+Deferred start
+~~~~~~~~~~~~~~
+
+The core holds a rising edge of the request until the decoder has finished. It
+waits while a tile is in progress (``STATUS.BUSY``, from the tile's first context read
+to its last latent written) and while a group memory still holds latents that have
+not been read out to the latent port. While a request waits, no new tile starts,
+the tile in progress runs to its end, and every one of its latents leaves on
+``lat_data``. The run then starts in the first ``clk`` cycle in which the decoder has
+finished and takes the memories.
+
+* With the decoder idle, the run starts one ``clk`` cycle after the edge is seen, one
+  cycle later than in release 1.2, and takes the same number of cycles.
+* While a request waits, ``STATUS.BIST_ACTIVE`` and ``MBIST_STATUS`` keep their
+  values (``BIST_ACTIVE`` reads 0, and ``DONE`` keeps the previous run's value).
+  ``STATUS.BUSY`` reads 1 while the tile runs. ``BIST_ACTIVE`` reads 1 from the run's
+  start, as before.
+* A waiting request stays until its run starts. Changing the instruction, or
+  ``trst_n`` falling, does not withdraw it: the run still starts when the decoder
+  has finished. Only ``rst_n`` clears a waiting request.
+* A second rising edge while a request waits is merged with it, so one run starts.
+  An edge seen in the cycle in which a waiting run starts starts it again one cycle
+  later, as an edge during a run restarts the run.
+* If the latent port is held stalled (``lat_ready`` low) or a stream stops in the
+  middle of a tile, the tile cannot finish and the request waits. The run starts
+  after the tile completes, or never if it does not complete before ``rst_n``.
+* ``CTRL.ENABLE`` does not affect a waiting request. A feature tile that
+  ``ft_load`` has taken into the idle buffer but that has not started is overwritten
+  by the run, as every memory is.
 
 BIST runs March C- on every memory at once, at the ``clk`` rate:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), over each memory's
@@ -162,9 +194,9 @@ is low                            and complete after the core leaves reset
 register access while             no ``reg_ack``; the access is lost, except that a
 ``reg_rst_n`` is low              row write the core has already taken completes
                                   with the staged words
-MBIST_RUN while decoding          BIST takes the memories at once and issue stops.
-                                  The tile in progress is lost and its output is
-                                  undefined until ``rst_n``; reload the tables.
+MBIST_RUN while decoding          the run waits until the tile in progress has
+                                  finished and its latents have left, and no new
+                                  tile starts (TAP, *Deferred start*)
 two lanes read a word in one      the lane with the earlier symbol takes the earlier
 cycle (five lanes)                word
 two group writes in one cycle     the earlier symbol's word is written first, the

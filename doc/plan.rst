@@ -981,6 +981,133 @@ memory's own depth. It is started through the TAP and its status is read there.
 The TAP sequence, its length and the status of each memory are given in *Latent
 entropy decoder: memory self-test*.
 
+Metal-only change: deferred self-test and revision
+--------------------------------------------------
+
+Release 1.3 keeps release 1.2's base layers (every cell, its place and orientation, fill,
+decap and taps) and changes only wires and vias. The block is release 1.2's routed
+block, built again from its own commit, with the change wired through spares by
+``make metal-eco`` from the hand-written edit file ``eco/deferred_bist_revision.txt``.
+
+The change
+~~~~~~~~~~
+
+A self-test request that reaches the core while a tile is in progress now waits
+until the tile has finished and its latents have left the group memories, and no
+new tile starts while it waits (interface, *Deferred start*). ``ID`` reads
+0x4C440002 and IDCODE captures 0x21ADC001.
+
+==================== ===========================================================
+module               RTL change
+==================== ===========================================================
+``mbist``            the request edge (``run_seen`` and not ``run_last``) sets
+                     ``waiting``; the run starts when ``waiting`` is set and the
+                     decoder is not ``decoding``. ``rst_n`` clears ``waiting``
+``pass_sched``       new output ``draining``, the OR of the four ``pending``
+                     bits (a group memory holds latents not yet read out)
+``latdec``           ``decoding`` is ``busy`` or ``draining``. ``ctx_fetch`` takes
+                     ``fetch_enable`` (``dec_enable`` and not ``waiting``) in
+                     place of ``dec_enable``
+``reg_if``           ``ID_VALUE`` 0x4C440002
+``jtag_tap``         IDCODE value 0x21ADC001
+==================== ===========================================================
+
+``busy`` covers a tile from its commit in ``ctx_fetch`` to its last latent written, and
+``pending`` covers each group from its pass start to the grant of its last word to
+``lat_pack``. The read of that word happens on the cycle after the grant, and
+``pending`` falls a cycle later, so the run takes the memories no earlier than the
+cycle after that read. A tile committed in the cycle of the request edge sets
+``busy`` before ``waiting`` is seen, and from the next cycle on ``fetch_enable`` holds
+the loader. ``ld_open`` lets a tile whose loading has begun finish, as when
+``CTRL.ENABLE`` is cleared. With the decoder idle, the run starts one cycle after the
+edge, where release 1.2 started it in the edge's cycle.
+
+The scheduler's copy of ``bist_active`` (issue stop) and the memories' select are not
+split: both still follow ``bist_active``, which rises only when the run starts. The
+tile in progress is never stopped, only new tiles are held back, at the loader.
+
+Cones and spares
+~~~~~~~~~~~~~~~~
+
+We mapped each changed cone of the resynthesized netlist onto the base's netlist by
+hand. In the base, the sequencer's start is the pair ``u_mbist.run_seen`` and
+``_01026_`` (``run_last``'s ``QN``) on four gates (``_66112_``, ``_66172_``, ``_92584_``,
+``_93480_``). Both pins of each pair move to the new start net, so that each gate sees
+``start`` and ``start``. The pending bits are available in both polarities beside the
+scheduler, ``busy`` only as ``busy_reg``'s ``QN`` beside the register port, 125 um from the
+sequencer.
+
+====================== ================= ========================================= ==============
+spare (cluster)        cell              function                                  new wire (um)
+====================== ================= ========================================= ==============
+``spare_41_nor21``     ``NOR2x1``        groups 0 and 1 idle                       3
+``spare_34_nor21``     ``NOR2x1``        groups 2 and 3 idle                       17 + 21
+``spare_41_and21``     ``AND2x2``        all groups idle                           1
+``spare_10_buf2``      ``BUFx4f``        ``busy`` (inverted) repeated at its source    12
+``spare_32_buf2``      ``BUFx4f``        second repeater on the ``busy`` wire          63 + 64
+``spare_41_nand21``    ``NAND2x1``       ``decoding``                              1
+``spare_37_ao221``     ``AO22x1``        request edge or (``waiting`` and          7 + 9
+                                         ``decoding``)
+``spare_37_nand21``    ``NAND2x1``       synchronous clear with ``rst_n``          22
+                                         (``net8350``)
+``spare_37_sdfh1``     ``SDFHx1``        ``waiting``, stored inverted              1
+``spare_37_inv1``      ``INVx2``         ``decoding`` inverted                     1
+``spare_37_and21``     ``AND2x2``        start: ``waiting`` and not ``decoding``   35 (four gates)
+``spare_37_buf2``      ``BUFx4f``        ``waiting`` towards ``ctx_fetch``             64
+``spare_39_or21``      ``OR2x2``         ``fetch_enable`` inverted, into           93 + 20
+                                         ``_68996_``/B1
+``spare_6_inv1``       ``INVx2``         IDCODE bit 28, old next value inverted    9
+``spare_6_nor21``      ``NOR2x1``        IDCODE bit 28 cleared on capture          12 + 10
+``spare_6_or21``       ``OR2x2``         IDCODE bit 29 set on capture              12 + 10
+``spare_5_ao211``      ``AO21x1``        ``ID`` bit 0 cleared for address 0         14 + 19 + 13
+====================== ================= ========================================= ==============
+
+``ID`` bit 1 needs no spare: the gate that sets it for a read of address 1 (``_69734_``)
+takes ``held_addr[1]`` inverted in place of its address-1 term, which sets it for
+address 0 as well. IDCODE capture (``_47758_``, capture with IDCODE current) drives
+the two new terms; bit 28's old next value stays as it was for every other state,
+and the new gate forces it low only on capture. The ``ID`` term uses ``_29115_``
+(address 0 to 2) and ``_28176_`` (address bits 1 and 0 zero).
+
+The state bit uses the plan's recipe. ``SDFHx1`` has only ``QN``, so ``D`` takes
+``NAND2(rst_n, set)`` and ``QN`` is ``waiting``. The flop keeps its ``CLK`` (the same
+leaf as ``run_last``), ``SE`` and ``SI``, and its ``QN`` still drives the next scan
+input through its hold buffer, so the chains are unchanged. In shift the flop
+shifts like any other and in capture it captures the new ``D``.
+
+Every used spare is an LVT cell, and each cluster keeps one ``INV``, ``NAND2``,
+``NOR2``, scan flop and several complex gates unused, so that the reach of the
+unused spares stays within the specification's 30 um for those kinds. The rarer
+kinds (``AND2``, ``OR2``, ``AO22``, ``BUFx4f``) lose their copy in the clusters used.
+
+Nets and timing
+~~~~~~~~~~~~~~~
+
+The change splits two existing nets. ``u_mbist.run_seen`` and ``_01026_`` keep only
+``run_last``'s ``D`` and the new ``AO22``. ``net7819`` (``dec_enable`` inverted) now ends
+at the ``OR2``, and ``dec_enable``'s other sinks (the register port's stop and table
+logic) stay on ``dec_enable``, so ``CTRL.ENABLE`` and ``STATUS`` behave as before.
+
+Estimated from the placed distances at SS, the longest new path runs from
+``busy_reg`` through the two repeaters (about 250 um of wire), the ``NAND2``, ``INV``
+and ``AND2`` and the sequencer's gates to ``u_mbist.state``: about 450 ps against
+the 1,176 ps period, so more than 600 ps of setup slack. The shortest new path is
+``waiting`` through the ``AO22`` and ``NAND2`` back to its own ``D``, on one clock
+leaf: about 60 ps at FF against a hold requirement of about 10 ps, so no hold
+spare is needed. The TAP's new terms run in ``tck`` (20 ns), and the ``ID`` term
+in ``reg_clk`` (5 ns) on a read that waits for the core. The measured figures
+of the routed change are in the run record.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+``files.synth`` is the new RTL's synthesized netlist, so that ``equiv`` proves the
+rewired block equal to it register by register, and ``rtl`` compares it with the
+new RTL. ``[frozen]`` holds ``base_layers``, ``pins``, ``pin_order`` and ``outline``
+against the rebuilt base. The ECO and repair stages that add cells do not run on
+the changed block. ``make check-spares`` reads the edit file, checks the used spares
+as logic, and gives the reach of the unused spares.
+
 Verification and sign-off
 -------------------------
 
