@@ -13,7 +13,7 @@ module jtag_tap (
   localparam logic [3:0]  IDCODE = 4'b0001;
   localparam logic [3:0]  MBIST_RUN = 4'b1000;
   localparam logic [3:0]  MBIST_STATUS = 4'b1001;
-  localparam logic [31:0] ID_VALUE = 32'h11ADC001;
+  localparam logic [31:0] ID_VALUE = 32'h21ADC001;
 
   // TAP states, with the encoding of the standard
   localparam logic [3:0] TEST_LOGIC_RESET = 4'hF;

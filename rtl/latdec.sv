@@ -67,6 +67,10 @@ module latdec #(
   // NETS
   logic                    bist_active;
   logic                    dec_enable;
+  logic                    fetch_enable;     // dec_enable, held low while a self-test run waits
+  logic                    bist_waiting;
+  logic                    draining;
+  logic                    decoding;
   logic                    busy;
   logic                    tile_start;
   logic                    tile_done;
@@ -234,6 +238,12 @@ module latdec #(
     .err_frame  (err_frame)
   );
 
+  // DEFERRED SELF-TEST
+  // A self-test request waits while a tile is in progress or a group memory still holds latents
+  // of it, and no new tile starts while it waits (interface, Where requests meet).
+  assign decoding = busy || draining;
+  assign fetch_enable = dec_enable && !bist_waiting;
+
   // SCHEDULING AND CONTEXT
   pass_sched #(
     .LANES (LANES)
@@ -273,6 +283,7 @@ module latdec #(
     .grp_drained  (grp_drained),
     .tile_done    (tile_done),
     .busy         (busy),
+    .draining     (draining),
     .tile_start   (tile_start),
     .tile_cycles  (tile_cycles)
   );
@@ -283,7 +294,7 @@ module latdec #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .dec_enable    (dec_enable),
+    .dec_enable    (fetch_enable),
     .bist_active   (bist_active),
     .fetch_commit  (fetch_commit),
     .fetch_stall   (fetch_stall),
@@ -433,6 +444,8 @@ module latdec #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .run_req      (mbist_run),
+    .decoding     (decoding),
+    .waiting      (bist_waiting),
     .bist_active  (bist_active),
     .rows256_ce   (rows256_ce),
     .rows256_we   (rows256_we),

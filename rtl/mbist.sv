@@ -5,6 +5,8 @@ module mbist #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    run_req,        // tck domain level
+  input  logic                    decoding,       // a tile in progress or latents still to drain
+  output logic                    waiting,        // a request waits for the decoder to finish
   output logic                    bist_active,
   // 256x128 memories, u_ft_mem and u_wt_mem
   output logic                    rows256_ce,
@@ -46,6 +48,7 @@ module mbist #(
 
   logic        run_seen;
   logic        run_last;
+  logic        request;
   logic        start;
 
   logic        op_read;
@@ -73,7 +76,21 @@ module mbist #(
     run_last <= run_seen;
   end
 
-  assign start = run_seen & ~run_last;
+  assign request = run_seen & ~run_last;
+
+  // DEFERRED START
+  // A request's rising edge is held in waiting until the decoder has finished its tile and
+  // drained its latents; the run starts in the first cycle in which waiting is set and the
+  // decoder is not decoding. With the decoder idle, that is one cycle after the edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= request || (waiting && decoding);
+    end
+  end
+
+  assign start = waiting && !decoding;
 
   // OPERATION DECODE
   assign two_ops = (element != 3'd0) && (element != 3'd5);

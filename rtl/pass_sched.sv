@@ -37,6 +37,7 @@ module pass_sched #(
   input  logic [3:0]            grp_drained,
   input  logic                  tile_done,
   output logic                  busy,
+  output logic                  draining,       // a group memory holds latents not yet read out
   output logic                  tile_start,
   output logic [15:0]           tile_cycles
 );
@@ -216,6 +217,8 @@ module pass_sched #(
       pending <= (pending & ~grp_drained) | pass_start;
     end
   end
+
+  assign draining = |pending;
 
   // WRITTEN BITS
   // The clear follows the pass start by a cycle, which keeps the issue decision off the 512 bits.

@@ -38,7 +38,7 @@ module reg_if #(
   input  logic [255:0] cdf_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4C440001;
+  localparam logic [31:0] ID_VALUE = 32'h4C440002;
 
   // REGISTER CLOCK SIDE
 
