@@ -46,19 +46,43 @@ proc hold_names {path} {
 }
 
 # ECO ROUNDS
-# The rounds that the ECO ran, from its log. A log without the count comes from a flow that ran
-# the ECO once. Every round after the first must have left its pre-repair listing, and a listing
-# of a round that the log does not count is stale.
+# Each round runs in a session of its own, and each session logs the round it ran, so the log
+# must count 1, 2 and so on against one limit, and the last line gives the rounds. A single line
+# may count more than one round (a flow that ran its rounds in one session). Every round after
+# the first must have left its pre-repair listing, and a listing of a round that the log does
+# not count is stale.
 proc eco_rounds {} {
-  set fh [open [need_file $::flow_dir/logs/eco.log]]
-  set counts [regexp -all -inline -line {^ECO rounds run: ([0-9]+) of [0-9]+$} [read $fh]]
+  set log $::flow_dir/logs/eco.log
+  set fh [open [need_file $log]]
+  set lines [regexp -all -inline -line {^ECO rounds run:.*$} [read $fh]]
   close $fh
-  if {[llength $counts] > 2} {
-    fail "logs/eco.log counts the ECO rounds more than once"
+  if {![llength $lines]} {
+    fail "$log has no line 'ECO rounds run', so the rounds of the ECO are not known"
   }
-  set rounds [expr {[llength $counts] ? [lindex $counts 1] : 1}]
-  if {$rounds < 1} {
-    fail "logs/eco.log counts no ECO round"
+  set counts {}
+  set limits {}
+  foreach line $lines {
+    if {![regexp {^ECO rounds run: ([0-9]+) of ([0-9]+)$} $line -> count limit]} {
+      fail "$log: cannot parse '$line'"
+    }
+    lappend counts $count
+    lappend limits $limit
+  }
+  set rounds [lindex $counts end]
+  set limit [lindex $limits end]
+  if {[llength [lsort -unique $limits]] > 1} {
+    fail "$log counts the ECO rounds against different limits: [join $lines {, }]"
+  }
+  if {[llength $counts] > 1} {
+    set expected 0
+    foreach count $counts {
+      if {$count != [incr expected]} {
+        fail "$log counts rounds [join $counts {, }] in its sessions, not 1, 2 and so on"
+      }
+    }
+  }
+  if {$rounds < 1 || $rounds > $limit} {
+    fail "$log counts $rounds ECO rounds of $limit"
   }
   for {set round 2} {$round <= $rounds} {incr round} {
     need_file $::flow_dir/reports/eco_hold_before_$round.txt
@@ -232,9 +256,10 @@ if {$step eq "netlist"} {
     fail "3_place.odb already holds hold buffers, so the clock-tree stage is not the first"
   }
 
-  # The resizer numbers hold buffers in order through the rounds of the ECO session, and the
-  # block behind round k's listing holds the buffers of the rounds before it. The highest ECO
-  # buffer with a pin in that listing is thus the last one inserted before round k.
+  # The resizer numbers hold buffers in order, and a later session numbers its own above those
+  # already in the block (checked on the stages below). The block behind round k's listing
+  # holds the buffers of the rounds before it, so the highest ECO buffer with a pin in that
+  # listing is the last one inserted before round k.
   set rounds [eco_rounds]
   set last_before {}
   for {set round 2} {$round <= $rounds} {incr round} {
@@ -331,6 +356,23 @@ if {$step eq "netlist"} {
     lassign $source kind object
     set driver [expr {$kind eq "port" ? $object : [pin_key $object]}]
     lappend records [list $name $stage $class $detail [llength $kinds] $driver [join [lsort -unique $pins] ,] $cell]
+  }
+
+  # Stage numbering
+  set previous ""
+  foreach stage $stages {
+    set numbers [lsort -integer [lmap record $records {
+      if {![string match $stage* [lindex $record 1]]} continue
+      hold_number [lindex $record 0]
+    }]]
+    if {![llength $numbers]} {
+      continue
+    }
+    if {$previous ne "" && [lindex $numbers 0] < [lindex $previous 1]} {
+      fail "$stage buffer hold[lindex $numbers 0] is numbered below [lindex $previous 0] buffer hold[lindex $previous 1],\
+        so the numbers do not give the order of insertion"
+    }
+    set previous [list $stage [lindex $numbers end]]
   }
 
   # Every scan hop of the layout, buffered or not, by the branches at its two ends.
@@ -801,9 +843,9 @@ if {$step eq "table"} {
   puts $fh ""
   if {$rounds > 1} {
     puts $fh "The ECO ran $rounds rounds (logs/eco.log), and each round is a stage of its own (eco1 for the"
-    puts $fh "first). The resizer numbers hold buffers in order through one session, so a buffer numbered"
-    puts $fh "above the last ECO buffer that a round's pre-repair listing names was inserted in that round"
-    puts $fh "or a later one:"
+    puts $fh "first). The resizer numbers hold buffers in order, and each session above the buffers already"
+    puts $fh "in the block, so a buffer numbered above the last ECO buffer that a round's pre-repair listing"
+    puts $fh "names was inserted in that round or a later one:"
     dict for {round name} $last_before {
       puts $fh "  eco$round after $name"
     }
