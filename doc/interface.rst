@@ -149,11 +149,12 @@ Deferred start
 
 The core holds a rising edge of the request until the decoder has finished. It
 waits while a tile is in progress (``STATUS.BUSY``, from the tile's first context read
-to its last latent written) and while a group memory still holds latents that have
-not been read out to the latent port. While a request waits, no new tile starts,
+to its last latent written) and until every latent of the tile has been taken on
+the latent port. While a request waits, no new tile starts,
 the tile in progress runs to its end, and every one of its latents leaves on
 ``lat_data``. The run then starts in the first ``clk`` cycle in which the decoder has
-finished and takes the memories.
+finished, the cycle after the tile's last word was taken at the earliest, and takes
+the memories.
 
 * With the decoder idle, the run starts one ``clk`` cycle after the edge is seen, one
   cycle later than in release 1.2, and takes the same number of cycles.

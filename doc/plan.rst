@@ -1005,18 +1005,21 @@ module               RTL change
                      decoder is not ``decoding``. ``rst_n`` clears ``waiting``
 ``pass_sched``       new output ``draining``, the OR of the four ``pending``
                      bits (a group memory holds latents not yet read out)
-``latdec``           ``decoding`` is ``busy`` or ``draining``. ``ctx_fetch`` takes
+``lat_pack``         new output ``buffered``: ``reserved`` is not zero (words
+                     granted and not yet taken on the latent port)
+``latdec``           ``decoding`` is ``busy``, ``draining`` or ``buffered``. ``ctx_fetch`` takes
                      ``fetch_enable`` (``dec_enable`` and not ``waiting``) in
                      place of ``dec_enable``
 ``reg_if``           ``ID_VALUE`` 0x4C440002
 ``jtag_tap``         IDCODE value 0x21ADC001
 ==================== ===========================================================
 
-``busy`` covers a tile from its commit in ``ctx_fetch`` to its last latent written, and
+``busy`` covers a tile from its commit in ``ctx_fetch`` to its last latent written,
 ``pending`` covers each group from its pass start to the grant of its last word to
-``lat_pack``. The read of that word happens on the cycle after the grant, and
-``pending`` falls a cycle later, so the run takes the memories no earlier than the
-cycle after that read. A tile committed in the cycle of the request edge sets
+``lat_pack``, and ``lat_pack``'s ``reserved`` count (new output ``buffered``) covers every
+word from its grant until it is taken on the latent port. ``reserved`` rises in the
+cycle after a grant, before ``pending`` falls, so ``decoding`` has no gap, and the run
+starts in the cycle after the tile's last word has left. A tile committed in the cycle of the request edge sets
 ``busy`` before ``waiting`` is seen, and from the next cycle on ``fetch_enable`` holds
 the loader. ``ld_open`` lets a tile whose loading has begun finish, as when
 ``CTRL.ENABLE`` is cleared. With the decoder idle, the run starts one cycle after the
@@ -1034,8 +1037,9 @@ hand. In the base, the sequencer's start is the pair ``u_mbist.run_seen`` and
 ``_01026_`` (``run_last``'s ``QN``) on four gates (``_66112_``, ``_66172_``, ``_92584_``,
 ``_93480_``). Both pins of each pair move to the new start net, so that each gate sees
 ``start`` and ``start``. The pending bits are available in both polarities beside the
-scheduler, ``busy`` only as ``busy_reg``'s ``QN`` beside the register port, 125 um from the
-sequencer.
+scheduler, ``reserved`` as three ``QN`` nets and an inverted bit 2 in ``lat_pack``, 55 um east of
+the sequencer, and ``busy`` only as ``busy_reg``'s ``QN`` beside the register port, 125 um
+from the sequencer.
 
 ====================== ================= ========================================= ==============
 spare (cluster)        cell              function                                  new wire (um)
@@ -1043,9 +1047,12 @@ spare (cluster)        cell              function                               
 ``spare_41_nor21``     ``NOR2x1``        groups 0 and 1 idle                       3
 ``spare_34_nor21``     ``NOR2x1``        groups 2 and 3 idle                       17 + 21
 ``spare_41_and21``     ``AND2x2``        all groups idle                           1
-``spare_10_buf2``      ``BUFx4f``        ``busy`` (inverted) repeated at its source    12
-``spare_32_buf2``      ``BUFx4f``        second repeater on the ``busy`` wire          63 + 64
-``spare_41_nand21``    ``NAND2x1``       ``decoding``                              1
+``spare_10_buf2``      ``BUFx4f``        ``busy`` (inverted) repeated at its source    12 + 126
+``spare_41_nand21``    ``NAND2x1``       ``busy`` or ``draining``                      33
+``spare_42_nand21``    ``NAND2x1``       ``reserved`` bit 0 or bit 1 (from ``QN``)     8
+``spare_42_or21``      ``OR2x2``         ``buffered``, with bit 2                  1 + 2
+``spare_42_buf2``      ``BUFx4f``        ``buffered`` towards the sequencer            64
+``spare_37_or21``      ``OR2x2``         ``decoding``                              1
 ``spare_37_ao221``     ``AO22x1``        request edge or (``waiting`` and          7 + 9
                                          ``decoding``)
 ``spare_37_nand21``    ``NAND2x1``       synchronous clear with ``rst_n``          22
@@ -1083,15 +1090,16 @@ kinds (``AND2``, ``OR2``, ``AO22``, ``BUFx4f``) lose their copy in the clusters 
 Nets and timing
 ~~~~~~~~~~~~~~~
 
-The change splits two existing nets. ``u_mbist.run_seen`` and ``_01026_`` keep only
+The change splits three existing nets. ``u_mbist.run_seen`` and ``_01026_`` keep only
 ``run_last``'s ``D`` and the new ``AO22``. ``net7819`` (``dec_enable`` inverted) now ends
 at the ``OR2``, and ``dec_enable``'s other sinks (the register port's stop and table
 logic) stay on ``dec_enable``, so ``CTRL.ENABLE`` and ``STATUS`` behave as before.
 
 Estimated from the placed distances at SS, the longest new path runs from
-``busy_reg`` through the two repeaters (about 250 um of wire), the ``NAND2``, ``INV``
-and ``AND2`` and the sequencer's gates to ``u_mbist.state``: about 450 ps against
-the 1,176 ps period, so more than 600 ps of setup slack. The shortest new path is
+``busy_reg`` through its repeater (about 170 um of wire), the ``NAND2``, ``OR2``,
+``INV`` and ``AND2`` and the sequencer's gates to ``u_mbist.state``: about 500 ps
+against the 1,176 ps period, so about 650 ps of setup slack. A single ``BUFx4f``
+drives the 126 um to cluster 41, within the slew limit by a wide margin. The shortest new path is
 ``waiting`` through the ``AO22`` and ``NAND2`` back to its own ``D``, on one clock
 leaf: about 60 ps at FF against a hold requirement of about 10 ps, so no hold
 spare is needed. The TAP's new terms run in ``tck`` (20 ns), and the ``ID`` term

@@ -13,7 +13,8 @@ module lat_pack (
   output logic [63:0]      lat_data,
   output logic             lat_valid,
   output logic             lat_last,
-  input  logic             lat_ready
+  input  logic             lat_ready,
+  output logic             buffered        // words granted and not yet taken on the port
 );
 
   localparam int DEPTH = 4;
@@ -31,6 +32,7 @@ module lat_pack (
   assign pk_addr = word;
   assign group_end = pk_gnt && (word == 7'd127);
   assign pop = lat_valid && lat_ready;
+  assign buffered = (reserved != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

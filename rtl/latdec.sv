@@ -70,6 +70,7 @@ module latdec #(
   logic                    fetch_enable;     // dec_enable, held low while a self-test run waits
   logic                    bist_waiting;
   logic                    draining;
+  logic                    buffered;
   logic                    decoding;
   logic                    busy;
   logic                    tile_start;
@@ -239,9 +240,9 @@ module latdec #(
   );
 
   // DEFERRED SELF-TEST
-  // A self-test request waits while a tile is in progress or a group memory still holds latents
-  // of it, and no new tile starts while it waits (interface, Where requests meet).
-  assign decoding = busy || draining;
+  // A self-test request waits while a tile is in progress or any of its latents has still to leave
+  // on the latent port, and no new tile starts while it waits (interface, Deferred start).
+  assign decoding = busy || draining || buffered;
   assign fetch_enable = dec_enable && !bist_waiting;
 
   // SCHEDULING AND CONTEXT
@@ -386,7 +387,8 @@ module latdec #(
     .lat_data    (lat_data),
     .lat_valid   (pack_valid),
     .lat_last    (lat_last),
-    .lat_ready   (lat_ready & core_port_en)
+    .lat_ready   (lat_ready & core_port_en),
+    .buffered    (buffered)
   );
 
   // REGISTER PORT
