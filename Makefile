@@ -154,11 +154,18 @@ check-floorplan:
 
 # Spares of the final layout against the plan that the spares stage wrote
 CHECK_SPARES_DB ?= $(FINAL_ODB)
+# A metal-only change is checked against the base's plan, with the spares that its edits use.
+ifeq ($(FINAL_STAGE),metal_eco)
+CHECK_SPARES_PLAN ?= $(BASE_FLOW_DIR)/spares_plan.txt
+CHECK_SPARES_EDITS ?= $(METAL_ECO_EDITS)
+else
 CHECK_SPARES_PLAN ?= $(FLOW_DIR)/spares_plan.txt
+CHECK_SPARES_EDITS ?=
+endif
 
 check-spares:
 	@mkdir -p $(FLOW_DIR)/reports
-	CHECK_SPARES_DB=$(CHECK_SPARES_DB) CHECK_SPARES_PLAN=$(CHECK_SPARES_PLAN) \
+	CHECK_SPARES_DB=$(CHECK_SPARES_DB) CHECK_SPARES_PLAN=$(CHECK_SPARES_PLAN) CHECK_SPARES_EDITS=$(CHECK_SPARES_EDITS) \
 	  CHECK_SPARES_REPORT=$(FLOW_DIR)/reports/check_spares.txt \
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/check_spares.tcl
 
@@ -208,10 +215,11 @@ ci-early: scan-stitch
 # runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars, comparing the figures
 # with that file, so the two go in runs of their own. The hand-off views are built apart, by
 # make handoff.
-signoff: gds power-sources
+signoff: gds power-sources synth
 	@status=0; \
 	$(SIGNOFF) run signoff/latdec.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	FLOW_DIR=$(FLOW_DIR) FINAL_ODB=$(FINAL_ODB) scripts/own_checks.sh || status=1; \
+	FLOW_DIR=$(FLOW_DIR) FINAL_ODB=$(FINAL_ODB) FINAL_STAGE=$(FINAL_STAGE) BASE_FLOW_DIR=$(BASE_FLOW_DIR) \
+	  scripts/own_checks.sh || status=1; \
 	exit $$status
 
 # Power with the specification's memory figures in place of sign-off's memory estimate.

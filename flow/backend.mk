@@ -30,7 +30,7 @@ KEY_fill = $(call stage_key,$(SCRIPTS)/fill.tcl $(BACKEND_SCRIPTS) $(ROUTE_OUT),
 KEY_eco = $(call stage_key,$(SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS) $(FILL_OUT),$(CORNER_SETTINGS) $(call settings,CTS_WIRE_LAYER GRT_% DRT_% DECAP_% SPARE_PREFIX FILL_% ECO_%))
 KEY_gds = $(call stage_key,$(SCRIPTS)/gds.py $(FINAL_DEF) $(FINAL_ODB),$(call settings,KLAYOUT_TECH GDS_% SC_LEF MACRO_LEF TECH_LEF))
 
-.PHONY: cts grt route fill final gds eco metal-eco eco-dry-run-edits views layout-views scan-description check-clock check-tree-routed handoff \
+.PHONY: cts grt route fill final gds eco metal-eco metal-eco-timing eco-dry-run-edits views layout-views scan-description check-clock check-tree-routed handoff \
 	picture power-sources backend pin-reference check-pins
 
 # CLOCK TREE CHECK
@@ -80,29 +80,66 @@ eco: fill
 	@cmp -s $(FLOW_DIR)/6_2_eco.def $(FINAL_DEF) || cp $(FLOW_DIR)/6_2_eco.def $(FINAL_DEF)
 
 # final.odb and final.def come from the last stage that FINAL_STAGE names.
+ifeq ($(FINAL_STAGE),metal_eco)
+final: metal-eco-timing
+	@cmp -s $(METAL_ECO_OUT) $(FINAL_ODB) || cp $(METAL_ECO_OUT) $(FINAL_ODB)
+	@cmp -s $(METAL_ECO_DIR)/final.def $(FINAL_DEF) || cp $(METAL_ECO_DIR)/final.def $(FINAL_DEF)
+else
 final: $(FINAL_STAGE)
+endif
 ifeq ($(FINAL_STAGE),fill)
 	@cmp -s $(FILL_OUT) $(FINAL_ODB) || cp $(FILL_OUT) $(FINAL_ODB)
 	@cmp -s $(FLOW_DIR)/6_1_fill.def $(FINAL_DEF) || cp $(FLOW_DIR)/6_1_fill.def $(FINAL_DEF)
 endif
 
+# BASE OF THE METAL-ONLY CHANGE
+# Release 1.2's block, built from its own commit beside this build, with that commit's flow and
+# settings alone: the environment is cleared, so that no variable of this build reaches it. Its
+# stages are keyed by content like this build's, so a kept folder is reused.
+BASE_DIR = build/base
+BASE_FLOW_DIR = $(abspath $(BASE_DIR))/flow
+BASE_ODB = $(BASE_FLOW_DIR)/final.odb
+BASE_GDS = $(BASE_FLOW_DIR)/final.gds
+# The cleared environment drops MAKEFLAGS, so make -n is passed on by hand.
+BASE_DRY_RUN = $(if $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS)))),-n)
+
+.PHONY: base
+base:
+	rm -rf $(BASE_DIR)/source
+	mkdir -p $(BASE_DIR)/source
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
+	env -i HOME="$$HOME" PATH="$$PATH" LANG=C.UTF-8 PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
+	  $(MAKE) $(BASE_DRY_RUN) --no-print-directory -C $(BASE_DIR)/source gds FLOW_DIR=$(BASE_FLOW_DIR) NUM_THREADS=$(BASE_THREADS)
+
 # METAL-ONLY ECO
 # make metal-eco METAL_ECO_EDITS=eco/<file> rewires spares on a routed and filled block and
 # routes the touched nets alone. No cell is added, moved or resized. The result goes to its own
 # folder, so the base stays as it is.
+ifeq ($(FINAL_STAGE),metal_eco)
+METAL_ECO_BASE ?= $(BASE_ODB)
+else
 METAL_ECO_BASE ?= $(FINAL_ODB)
+endif
 METAL_ECO_DIR ?= $(FLOW_DIR)/metal_eco
 METAL_ECO_OUT = $(METAL_ECO_DIR)/final.odb
 ECO_DRY_RUN_EDITS ?= eco/dry_run_icg_enable.txt
 KEY_metal_eco = $(call stage_key,$(SCRIPTS)/metal_eco.tcl $(COMMON_SCRIPTS) $(METAL_ECO_BASE) $(METAL_ECO_EDITS),$(call settings,GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS DRT_END_ITERATION SPARE_PREFIX METAL_ECO_%))
 export METAL_ECO_BASE METAL_ECO_DIR
 
-metal-eco:
+metal-eco: $(if $(filter $(BASE_ODB),$(METAL_ECO_BASE)),base)
 	@test -n "$(METAL_ECO_EDITS)" || { echo "metal-eco: name the edit file, as in make metal-eco METAL_ECO_EDITS=eco/fix.txt"; exit 1; }
 	@test -f $(METAL_ECO_EDITS) || { echo "metal-eco: no edit file $(METAL_ECO_EDITS)"; exit 1; }
 	@test -f $(METAL_ECO_BASE) || { echo "metal-eco: no base database $(METAL_ECO_BASE)"; exit 1; }
 	$(call run_stage,metal_eco,$(METAL_ECO_OUT),$(call run_openroad,metal_eco))
 	@cat $(METAL_ECO_DIR)/metal_eco.txt
+
+# The changed block extracted and timed at SS and FF in the flow's constraints, with every path
+# through a net that the edits touch.
+KEY_metal_eco_timing = $(call stage_key,$(SCRIPTS)/metal_eco_timing.tcl $(BACKEND_SCRIPTS) $(METAL_ECO_OUT) $(FLOW_SDC) $(SDC_FILES),$(CORNER_SETTINGS) $(call settings,RCX_RULES CTS_WIRE_LAYER))
+
+metal-eco-timing: metal-eco
+	$(call run_stage,metal_eco_timing,$(METAL_ECO_DIR)/final.spef,$(call run_openroad,metal_eco_timing))
+	@cat $(METAL_ECO_DIR)/timing.txt
 
 # The dry run's edits: a clock-gate copy takes its enable through the nearest free OR2 spare.
 eco-dry-run-edits:
@@ -170,8 +207,10 @@ scan-description: final
 	  -exit $(HANDOFF_SCAN_SCRIPT))
 
 # The same figures on the routed block, from the ECO's extraction.
+ROUTED_SPEF = $(if $(filter metal_eco,$(FINAL_STAGE)),$(METAL_ECO_DIR)/final.spef,$(FLOW_DIR)/6_2_eco.spef)
+
 check-tree-routed: final
-	$(call check_tree,$(FINAL_ODB),$(FLOW_DIR)/6_2_eco.spef,routed)
+	$(call check_tree,$(FINAL_ODB),$(ROUTED_SPEF),routed)
 
 check-clock:
 	@mkdir -p $(LOG_DIR)
@@ -211,10 +250,22 @@ picture:
 	  -threads $(NUM_THREADS) -exit scripts/draw_layout.tcl
 	FINAL_ODB=$(FINAL_ODB) PICTURE_OUT=doc/images/latdec_spares.png $(OPENROAD) -no_init -no_splash \
 	  -threads $(NUM_THREADS) -exit scripts/draw_spares.tcl
+ifeq ($(FINAL_STAGE),metal_eco)
+	FINAL_ODB=$(FINAL_ODB) METAL_ECO_REPORT=$(METAL_ECO_DIR)/metal_eco.txt METAL_ECO_EDITS=$(METAL_ECO_EDITS) \
+	  PICTURE_OUT=doc/images/latdec_metal_eco.png $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) \
+	  -exit scripts/draw_metal_eco.tcl
+endif
 
 # SUPPLY FEED POINTS
+# A metal-only change keeps the base's grid.
+ifeq ($(FINAL_STAGE),metal_eco)
+POWER_SOURCES_DB = $(BASE_FLOW_DIR)/2_5_pdn.odb
+power-sources: base
+else
+POWER_SOURCES_DB = $(PDN_OUT)
 power-sources: pdn
-	BUMP_DB=$(PDN_OUT) BUMP_OUT=signoff/latdec_power.toml $(OPENROAD) -python -exit scripts/bump_sources.py
+endif
+	BUMP_DB=$(POWER_SOURCES_DB) BUMP_OUT=signoff/latdec_power.toml $(OPENROAD) -python -exit scripts/bump_sources.py
 
 backend: gds
 

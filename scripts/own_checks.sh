@@ -44,5 +44,12 @@ run_check spares make --no-print-directory check-spares FINAL_ODB="$final_odb"
 run_check pins bash -c "make --no-print-directory pin-reference && \
   make --no-print-directory check-pins FINAL_ODB=$final_odb"
 
+run_check tree_routed make --no-print-directory check-tree-routed FINAL_ODB="$final_odb"
+
+# A metal-only change is judged on a base that must be release 1.2's block.
+if [ "${FINAL_STAGE:-}" = metal_eco ]; then
+  run_check base env BASE_FLOW_DIR="${BASE_FLOW_DIR:?}" scripts/check_base.sh
+fi
+
 echo "own checks: $failed failed, $open open"
 [ "$failed" -eq 0 ]

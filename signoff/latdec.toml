@@ -1,10 +1,20 @@
 include = ["signoff/latdec.limits.toml", "signoff/latdec_power.toml"]
 design = "design.json"
 
+[vars]
+base = "build/base/flow/final.odb"
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
+
+# METAL-ONLY CHANGE
+# The block is release 1.2's, rebuilt from its commit, with the change wired through spares.
+[frozen]
+start = "$base"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.3 changes wires and vias only: every cell, its place and orientation, fill, decap and taps are release 1.2's"
 
 # MODES
 [[mode]]

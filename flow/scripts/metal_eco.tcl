@@ -225,7 +225,10 @@ foreach net $touched_nets {
       incr loads
     }
   }
-  if {$drivers != 1 || $loads == 0} {
+  # A spare tie whose every input was taken keeps its net without a load.
+  set tie_net [expr {$drivers == 1 && [llength [$net getITerms]] == 1 &&
+    [is_spare [[lindex [$net getITerms] 0] getInst]] && [$net getBTerms] eq ""}]
+  if {$drivers != 1 || ($loads == 0 && !$tie_net)} {
     error "metal ECO: net [$net getName] has $drivers drivers and $loads loads after the edits"
   }
 }
@@ -296,7 +299,7 @@ if {[file exists $out_dir/drc.rpt]} {
 }
 set unrouted {}
 foreach net $touched_nets {
-  if {[$net getWire] eq "NULL"} {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted [$net getName]
   }
 }
