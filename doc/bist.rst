@@ -20,7 +20,7 @@ clocks with ``tms`` high, selects IDCODE.
 ============ ===== ============= ===================================================
 instruction  code  data register captured in Capture-DR
 ============ ===== ============= ===================================================
-IDCODE       0001  32 bits       0x11ADC001
+IDCODE       0001  32 bits       0x21ADC001 (0x11ADC001 up to release 1.2)
 MBIST_RUN    1000  1 bit         0. While this instruction is current, a run is
                                  requested.
 MBIST_STATUS 1001  16 bits       the status below once ``DONE`` is set, 0x0000
@@ -28,7 +28,7 @@ MBIST_STATUS 1001  16 bits       the status below once ``DONE`` is set, 0x0000
 BYPASS       1111  1 bit         0. Every other code also selects BYPASS.
 ============ ===== ============= ===================================================
 
-The IDCODE fields are version 0x1 (bits 31:28), part number 0x1ADC (bits 27:12) and
+The IDCODE fields are version 0x2 (bits 31:28), part number 0x1ADC (bits 27:12) and
 manufacturer 0x000 (bits 11:1), with bit 0 set.
 
 ``tdo`` changes on the falling edge of ``tck`` and is sampled on the rising edge.
@@ -37,7 +37,9 @@ block's TAP can be placed in a daisy chain but not on a shared ``tdo`` line.
 
 A new instruction becomes current on the falling edge of ``tck`` in Update-IR. The
 run request crosses into ``clk`` through a two-flop synchronizer, and a run starts
-on each rising edge of the request as seen in ``clk``. Keeping MBIST_RUN current
+on each rising edge of the request as seen in ``clk``, one ``clk`` cycle after the
+edge or, while the decoder is decoding, once its tile has finished and every latent
+has left (interface, *Deferred start*). ``DONE`` falls at the edge. Keeping MBIST_RUN current
 does not start a second run. Another instruction must be loaded first, as the
 sequence below does when it loads MBIST_STATUS.
 
@@ -47,8 +49,9 @@ Conditions
 * ``clk`` runs at 850 MHz with ``scan_en`` and ``test_mode`` at 0 (mode ``bist``).
 * ``rst_n`` is high. The self-test is part of the core, so ``rst_n`` stops a run
   and clears its status.
-* The decoder is stopped (``CTRL.ENABLE`` and ``STATUS.BUSY`` at 0). A run takes
-  the memories at once, and a tile in progress is lost.
+* On the tester the decoder is stopped (``CTRL.ENABLE`` and ``STATUS.BUSY`` at 0),
+  and the counts below hold. A request that meets a tile in progress waits for
+  it, so no tile is lost, but the run starts later by the tile's remaining time.
 * ``trst_n`` is high. A ``trst_n`` pulse during a run leaves the run to finish and
   keeps its status, but selects IDCODE.
 
@@ -116,7 +119,9 @@ Length
 ------
 
 The counts below were taken from the RTL simulation of ``test=mbist`` and
-``test=mbist_fault`` at 850 MHz ``clk`` and 50 MHz ``tck``. Each of the 15 whole
+``test=mbist_fault`` at 850 MHz ``clk`` and 50 MHz ``tck`` on release 1.2. Release 1.3
+starts the run one ``clk`` cycle later, which adds one to the ``clk`` counts; the
+``tck`` counts were not taken again. Each of the 15 whole
 runs in those two tests gave the same counts. They are counted from the falling
 edge of ``tck`` in Update-IR at which MBIST_RUN becomes current.
 
@@ -128,10 +133,10 @@ edge of ``tck`` in Update-IR at which MBIST_RUN becomes current.
      - ``clk`` cycles
      - ``tck`` cycles
    * - March C- starts
-     - 3
+     - 4
      -
    * - ``DONE`` set in ``mbist``
-     - 2,570 (3.02 us)
+     - 2,571 (3.02 us)
      -
    * - ``DONE`` seen by the TAP's synchronizer, first Capture-DR that can read it
      -
@@ -145,10 +150,11 @@ edge of ``tck`` in Update-IR at which MBIST_RUN becomes current.
      -
      - 185 (3.7 us)
 
-Of the 2,570 ``clk`` cycles, 2,560 are the March operations, ten for each of 256
+Of the 2,571 ``clk`` cycles, 2,560 are the March operations, ten for each of 256
 addresses. The 64x256 and 128x64 memories are enabled only for the addresses
 within their own depth, so all twelve finish within the sweep of the 256-word
-memories. The synchronizer and the start take 3 cycles, and the last read, its
+memories. The synchronizer and the start take 4 cycles (3 up to release 1.2, one cycle fewer
+for the start, which ``test=mbist_defer`` checks), and the last read, its
 compare and ``DONE`` take 7. The ``clk`` count does not depend on ``tck``. The
 ``tck`` counts hold for the two clock rates above. In the testbench the
 whole sequence includes two more idle cycles after the instruction load, while

@@ -158,10 +158,11 @@ the memories.
 
 * With the decoder idle, the run starts one ``clk`` cycle after the edge is seen, one
   cycle later than in release 1.2, and takes the same number of cycles.
-* While a request waits, ``STATUS.BIST_ACTIVE`` and ``MBIST_STATUS`` keep their
-  values (``BIST_ACTIVE`` reads 0, and ``DONE`` keeps the previous run's value).
-  ``STATUS.BUSY`` reads 1 while the tile runs. ``BIST_ACTIVE`` reads 1 from the run's
-  start, as before.
+* ``MBIST_STATUS.DONE`` falls in the cycle after the edge is seen, so that a request
+  that waits never shows the previous run's ``DONE``. The fail bits keep the previous
+  run's values until the run starts and clears them. ``STATUS.BIST_ACTIVE`` reads 0
+  while the request waits and 1 from the run's start, as before, and ``STATUS.BUSY``
+  reads 1 while the tile runs.
 * A waiting request stays until its run starts. Changing the instruction, or
   ``trst_n`` falling, does not withdraw it: the run still starts when the decoder
   has finished. Only ``rst_n`` clears a waiting request.
@@ -173,7 +174,11 @@ the memories.
   after the tile completes, or never if it does not complete before ``rst_n``.
 * ``CTRL.ENABLE`` does not affect a waiting request. A feature tile that
   ``ft_load`` has taken into the idle buffer but that has not started is overwritten
-  by the run, as every memory is.
+  by the run, as every memory is. With ``CTRL.ENABLE`` still 1, the decoder starts
+  that tile after the run on the cleared memories, and its latents and error counts
+  are meaningless. Software that requests a run while decoding should clear
+  ``CTRL.ENABLE`` first, and must load the tables again and pulse ``rst_n`` after
+  the run before it decodes again.
 
 BIST runs March C- on every memory at once, at the ``clk`` rate:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), over each memory's

@@ -1002,7 +1002,8 @@ module               RTL change
 ==================== ===========================================================
 ``mbist``            the request edge (``run_seen`` and not ``run_last``) sets
                      ``waiting``; the run starts when ``waiting`` is set and the
-                     decoder is not ``decoding``. ``rst_n`` clears ``waiting``
+                     decoder is not ``decoding``. ``rst_n`` clears ``waiting``.
+                     ``done`` also falls at the request edge
 ``pass_sched``       new output ``draining``, the OR of the four ``pending``
                      bits (a group memory holds latents not yet read out)
 ``lat_pack``         new output ``buffered``: ``reserved`` is not zero (words
@@ -1060,6 +1061,8 @@ spare (cluster)        cell              function                               
 ``spare_37_sdfh1``     ``SDFHx1``        ``waiting``, stored inverted              1
 ``spare_37_inv1``      ``INVx2``         ``decoding`` inverted                     1
 ``spare_37_and21``     ``AND2x2``        start: ``waiting`` and not ``decoding``   35 (four gates)
+``spare_37_ao211``     ``AO21x1``        ``done``'s clear (``net6895``) or the         7 + 9 + 6
+                                         request edge
 ``spare_37_buf2``      ``BUFx4f``        ``waiting`` towards ``ctx_fetch``             64
 ``spare_39_or21``      ``OR2x2``         ``fetch_enable`` inverted, into           93 + 20
                                          ``_68996_``/B1

@@ -104,6 +104,19 @@ connect _93480_ A1 eco_bist_start
 disconnect _93480_ A2
 connect _93480_ A2 eco_bist_start
 
+# DONE FALLS AT THE REQUEST
+# done_reg's clear (net6895, reset or start) takes the request edge as well.
+create_net eco_done_clear
+disconnect spare_37_ao211 A1
+connect spare_37_ao211 A1 u_mbist.run_seen
+disconnect spare_37_ao211 A2
+connect spare_37_ao211 A2 _01026_
+disconnect spare_37_ao211 B
+connect spare_37_ao211 B net6895
+connect spare_37_ao211 Y eco_done_clear
+disconnect _92972_ A
+connect _92972_ A eco_done_clear
+
 # NEW TILES WAIT
 # ctx_fetch's dec_enable term (_68996_/B1 takes !dec_enable on net7819) becomes !(dec_enable & !waiting).
 create_net eco_waiting_far

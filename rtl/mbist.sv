@@ -271,13 +271,18 @@ module mbist #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      done <= 1'b0;
       fail_any <= 1'b0;
     end else begin
       fail_any <= |fail;
-      if (state == DRAIN && drain_count == 3'd5) begin
-        done <= 1'b1;
-      end
+    end
+  end
+
+  // DONE also falls at the request, so that a request that waits never shows the last run's DONE.
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || request) begin
+      done <= 1'b0;
+    end else if (state == DRAIN && drain_count == 3'd5) begin
+      done <= 1'b1;
     end
   end
 
