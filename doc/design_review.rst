@@ -299,6 +299,56 @@ and start-utilization estimates, the protection from repair (``dont_touch`` on g
 ties and tie nets, ``FIXED`` flops with every other scan flop on the dont-use list)
 and the decap's placement before routing sound.
 
+Metal-only change review
+------------------------
+
+The plan's *Metal-only change: deferred self-test and revision* section, the
+interface's *Deferred start*, the RTL change, the edit file and release 1.2's final
+netlist were reviewed for functional failures of the deferred start and for
+failures of the metal change. The review worked the cases cycle by cycle on the
+RTL and traced the edited cones in the netlist. It ran no simulation, flow or
+sign-off. The rows name the bench run ``test=mbist_defer`` and the release run r21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - medium
+     - ``decoding`` was ``busy`` or ``draining``. ``pending`` falls two cycles after the grant of the tile's last word, while up to four words still wait in ``lat_pack``'s buffer, so with ``lat_ready`` held low the run started with latents not yet taken on the port. The data stayed right, but the specification asks for the run to start only after every latent has left. The bench's first run of ``test=mbist_defer`` showed the same.
+     - ``lat_pack`` gives ``buffered`` (``reserved`` not zero) and ``decoding`` includes it, on cluster 42's spares.
+     - ``test=mbist_defer`` with the port held at the tile's last word and released 0 to 5 edges after the request; ``equiv`` and ``rtl`` in r21
+   * - M2
+     - high
+     - While the RTL gained ``buffered``, the edit file did not, so the rewired block's start differed from the new netlist with ``reserved`` not zero and ``equiv`` would fail.
+     - The edit file follows the RTL; each changed cone was checked against the new netlist before routing.
+     - ``equiv`` and ``rtl`` in r21
+   * - M3
+     - medium
+     - After a finished run, a new request that waits for a tile left ``DONE`` at 1, so a host polling ``MBIST_STATUS`` read the last run's result as the new one.
+     - ``DONE`` falls at the request edge (``spare_37_ao211`` on ``done_reg``'s clear). The fail bits keep their values until the run starts, and the TAP reads 0x0000 while ``DONE`` is 0.
+     - ``test=mbist_defer`` (status read over the TAP while a request waits)
+   * - M4
+     - medium
+     - The memory self-test notes for the chip still gave IDCODE 0x11ADC001, a tile lost on a request, and the release 1.2 cycle counts.
+     - The notes give 0x21ADC001, the deferred start and the counts one cycle later.
+     - ``test=tap`` and ``test=mbist`` on the RTL and netlists in r21
+   * - M5
+     - medium
+     - With ``CTRL.ENABLE`` left at 1, the tile that ``ft_load`` holds is started after the run on cleared tables and gives meaningless latents and error counts.
+     - No change in metal. The interface tells software to clear ``CTRL.ENABLE`` before a request while decoding, and to reload the tables and pulse ``rst_n`` after the run, as after any run.
+     - documented only
+   * - M6
+     - low
+     - The plan's wire table left out the ``decoding`` wire to cluster 37 (31 and 33 um).
+     - Added to the table.
+     - r21's metal-only stage report
+
 Open points
 -----------
 
