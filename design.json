@@ -75,7 +75,7 @@
       "+test=malformed",
       "+test=skewed",
       "+test=credit",
-      "+test=tap,mbist,mbist_fault",
+      "+test=tap,mbist,mbist_fault,mbist_defer",
       "+test=port_resets +period_ns=2.5",
       "+test=port_resets +period_ns=5",
       "+test=port_resets +period_ns=10"

@@ -15,8 +15,8 @@ module latdec_tb;
   localparam logic [15:0] ADDR_WT = 16'h1000;
   localparam logic [15:0] ADDR_CDF = 16'h2000;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C440001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h11ADC001;
+  localparam logic [31:0] ID_VALUE = 32'h4C440002;
+  localparam logic [31:0] IDCODE_VALUE = 32'h21ADC001;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_RUN = 4'b1000;
@@ -398,6 +398,7 @@ module latdec_tb;
   longint tile_first_word [0:MAX_VIRTUAL_TILES-1];
   int word_errors = 0;
   int tile_word_errors [0:MAX_VIRTUAL_TILES-1];
+  int lat_hold_at = -1;                // output word count at which lat_ready is held low
 
   initial
     for (int tile = 0; tile < MAX_VIRTUAL_TILES; tile++) begin
@@ -428,7 +429,7 @@ module latdec_tb;
         tile_first_word[out_index / WORDS_PER_TILE] = clk_count;
       out_index++;
     end
-    lat_ready <= #(clk_drive * 1ns) !chance(lat_random, lat_stall);
+    lat_ready <= #(clk_drive * 1ns) !chance(lat_random, lat_stall) && !(lat_hold_at >= 0 && out_index >= lat_hold_at);
   end
 
   // STREAM PROTOCOL
@@ -443,11 +444,14 @@ module latdec_tb;
   logic [128:0] ft_held = '0;
   logic [64:0] lat_held = '0;
   int held_epoch = 0;
+  longint last_word_edge = 0;           // clk edge that took the last word of a tile
 
   always @(posedge clk) begin
     bit window;
     bit exempt;
     clk_count++;
+    if (lat_valid && lat_ready && lat_last && rst_n)
+      last_word_edge = clk_count;
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
@@ -1997,6 +2001,427 @@ module latdec_tb;
     expect_value("MBIST_STATUS after the fault is gone", status, 16'h0001);
   endtask
 
+  // TEST: DEFERRED SELF-TEST
+  // A run stopped by rst_n leaves the weight rows it has zeroed, which times its start to the
+  // cycle. With STATUS.BIST_ACTIVE rising at edge B and rst_n falling after edge R, element
+  // up(w0) has zeroed R - B + 3 rows. An idle request that becomes current between two clk
+  // edges passes the core's two synchronizer edges, so the run starts with B four edges after
+  // the update (three in release 1.2).
+  localparam int PROBE_EDGES = 40;
+  localparam int IDLE_START_EDGES = 4;
+  localparam int RUN_CYCLES_LOW = 2450;       // BIST_ACTIVE seen set to seen clear, one run
+  localparam int RUN_CYCLES_HIGH = 2700;
+
+  longint tck_fall_clocks = 0;
+  logic [31:0] probe_word [0:63];
+  logic [15:0] bist_last = 16'h0;            // MBIST_STATUS of the last finished run
+  int release_hp_limit = -1;
+  int tiles_counted = 0;
+  int count_first = 0;
+  longint run_seen_at = 0;
+  longint run_gone_at = 0;
+
+  function automatic int rows_zeroed_for(input longint stop_edge, input longint active_edge);
+    return int'(stop_edge - active_edge + 3);
+  endfunction
+
+  // The run may start once the request has been seen and the tile's last latent has left,
+  // so BIST_ACTIVE rises at the later of the idle start and the edge after that word.
+  function automatic longint finished_start(input longint update_edge, input longint last_edge);
+    return last_edge + 1 > update_edge + IDLE_START_EDGES ? last_edge + 1 : update_edge + IDLE_START_EDGES;
+  endfunction
+
+  // The update edge is kept off the clk edges where the start is timed, so the request
+  // reaches the core at the same edge on the RTL and on a netlist. A release, when asked
+  // for, lets lat_ready and the held hyperprior beats go that many edges after the update.
+  task automatic request_bist(input string what, input bit settle, input int release_after, output longint update_clocks);
+    if (settle)
+      for (int step = 0; step < 400; step++) begin
+        real phase;
+        @(negedge tck);
+        phase = ($realtime - clk_rise_at) / clk_period;
+        if (phase > 0.15 && phase < 0.75)
+          break;
+      end
+    update_clocks = 0;
+    fork
+      tap_ir(IR_MBIST_RUN);
+      begin
+        do
+          @(negedge tck);
+        while (tap_state != UPDATE_IR);
+        update_clocks = clk_count;
+        if (release_after >= 0) begin
+          while (clk_count < update_clocks + release_after)
+            @(negedge clk);
+          lat_hold_at = -1;
+          if (release_hp_limit >= 0)
+            hp_limit = release_hp_limit;
+        end
+      end
+    join
+    note($sformatf("%s: MBIST_RUN current after clk edge %0d, %0d latent words out", what, update_clocks, out_index));
+  endtask
+
+  // rst_n falls after the given edge and the sources restart at next_tile while it is low.
+  task automatic stop_run_after(input longint stop_edge, input int next_tile, output longint stopped);
+    @(negedge clk);
+    while (clk_count < stop_edge)
+      @(negedge clk);
+    stopped = clk_count;
+    rst_n = 1'b0;
+    clk_cycles(8);
+    #(0.3 * clk_period * 1ns);
+    start_streams(next_tile, 0);
+    rst_n = 1'b1;
+    tiles_counted = 0;
+    count_first = next_tile;
+    bist_last = 16'h0;
+  endtask
+
+  task automatic count_zeroed(input string what, output int rows);
+    logic [31:0] value;
+    bit ended;
+    ended = 1'b0;
+    rows = 0;
+    for (int row = 0; row < 64; row++) begin
+      reg_read(ADDR_WT + 16'(4 * row), value);
+      if (value === 32'h0 && !ended)
+        rows = row + 1;
+      else begin
+        ended = 1'b1;
+        if (value !== probe_word[row])
+          fail($sformatf("%s: WT[%0d][0] reads 0x%08h after the stopped run, neither 0 nor the 0x%08h loaded", what, row, value,
+                         probe_word[row]));
+      end
+    end
+  endtask
+
+  task automatic check_start(input string what, input int rows, input int wanted, input string reference);
+    note($sformatf("%s: the stopped run had zeroed %0d weight rows, %0d for a start %s", what, rows, wanted, reference));
+    if (rows > wanted)
+      fail($sformatf("%s: the run started %0d clk cycles before %s", what, rows - wanted, reference));
+    else if (rows < wanted)
+      fail($sformatf("%s: the run started %0d clk cycles after %s", what, wanted - rows, reference));
+  endtask
+
+  task automatic expect_waiting(input string what, input int tile_end, input int cycles, input bit through_tap);
+    logic [31:0] value;
+    logic [15:0] status;
+    longint stop_at;
+    stop_at = clk_count + cycles;
+    while (clk_count < stop_at) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[1]) begin
+        fail($sformatf("%s: STATUS.BIST_ACTIVE set while the request waits, %0d words of the tile still to leave", what,
+                       tile_end - out_index));
+        return;
+      end
+    end
+    if (out_index >= tile_end)
+      fail($sformatf("%s: the held tile finished", what));
+    // DONE falls at the request edge, and the TAP reads 0x0000 while DONE is clear, so
+    // the check only bites when the last run left DONE set.
+    if (through_tap) begin
+      if (!bist_last[0])
+        fail($sformatf("%s: no finished run before the request, so MBIST_STATUS cannot show DONE falling", what));
+      bist_status(status);
+      expect_value($sformatf("%s: MBIST_STATUS while the request waits (0x%04h before it)", what, bist_last), status, 16'h0);
+    end
+  endtask
+
+  // The tile's words leave first, then exactly one run starts and completes. BUSY must read
+  // 1 while fewer than busy_words words are out.
+  task automatic expect_run(input string what, input int tile_end, input int busy_words, input bit stop_decoder);
+    logic [31:0] value;
+    logic [15:0] status;
+    longint give_up;
+    longint quiet_until;
+    bit seen;
+    bit gone;
+    seen = 1'b0;
+    give_up = clk_count + 30000;
+    while (!seen && clk_count < give_up) begin
+      reg_read(ADDR_STATUS, value);
+      if (out_index < tile_end) begin
+        if (value[1])
+          fail($sformatf("%s: STATUS.BIST_ACTIVE set with %0d words of the tile still to leave", what, tile_end - out_index));
+        if (out_index < busy_words && !value[0])
+          fail($sformatf("%s: STATUS.BUSY clear at word %0d of the tile in progress", what, out_index % WORDS_PER_TILE));
+      end else if (give_up > clk_count + 6000)
+        give_up = clk_count + 6000;
+      seen = value[1];
+    end
+    if (!seen) begin
+      fail($sformatf("%s: STATUS.BIST_ACTIVE never seen after the tile", what));
+      return;
+    end
+    run_seen_at = clk_count;
+    if (out_index != tile_end)
+      fail($sformatf("%s: %0d latent words out when the run was seen, expected %0d", what, out_index, tile_end));
+    if (stop_decoder)
+      reg_write(ADDR_CTRL, 32'h0);
+
+    gone = 1'b0;
+    while (!gone && clk_count < run_seen_at + 6000) begin
+      reg_read(ADDR_STATUS, value);
+      gone = !value[1];
+    end
+    run_gone_at = clk_count;
+    note($sformatf("%s: BIST_ACTIVE seen for %0d clk cycles", what, run_gone_at - run_seen_at));
+    if (!gone || run_gone_at - run_seen_at > RUN_CYCLES_HIGH || run_gone_at - run_seen_at < RUN_CYCLES_LOW)
+      fail($sformatf("%s: BIST_ACTIVE seen for %0d clk cycles, one run is %0d to %0d", what, run_gone_at - run_seen_at,
+                     RUN_CYCLES_LOW, RUN_CYCLES_HIGH));
+
+    // one run only
+    quiet_until = clk_count + 3000;
+    while (clk_count < quiet_until) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[1]) begin
+        fail($sformatf("%s: a second run followed the deferred one", what));
+        break;
+      end
+    end
+    if (out_index != tile_end)
+      fail($sformatf("%s: %0d latent words out after the run, expected %0d", what, out_index, tile_end));
+    bist_status(status);
+    expect_value($sformatf("%s: MBIST_STATUS after the deferred run", what), status, 16'h0001);
+    bist_last = status;
+  endtask
+
+  task automatic tables_again(input bit reset_core, input int next_tile);
+    reg_write(ADDR_CTRL, 32'h0);
+    if (reset_core) begin
+      @(posedge clk);
+      #(0.3 * clk_period * 1ns);
+      rst_n = 1'b0;
+      clk_cycles(8);
+      #(0.3 * clk_period * 1ns);
+      start_streams(next_tile, 0);
+      rst_n = 1'b1;
+      tiles_counted = 0;
+      count_first = next_tile;
+      bist_last = 16'h0;
+    end
+    load_tables();
+    reg_write(ADDR_CTRL, 32'h1);
+  endtask
+
+  task automatic stop_bitstream(input string what, input int tile);
+    int waited;
+    feed_until(tile + 1);
+    bs_limit = tile_segment_start(tile) + (tile_segment_start(tile + 1) - tile_segment_start(tile)) / 2;
+    waited = 0;
+    while (bs_index < bs_limit && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    clk_cycles(3000);
+    if (bs_index != bs_limit || out_index >= (tile + 1) * WORDS_PER_TILE)
+      fail($sformatf("%s: tile %0d not held by its bitstream (%0d of %0d beats, %0d words out)", what, tile, bs_index, bs_limit,
+                     out_index));
+  endtask
+
+  task automatic test_mbist_defer();
+    longint update;
+    longint stopped;
+    longint last_word;
+    int rows;
+    int tile;
+    logic [31:0] value;
+    logic [15:0] status;
+    bring_up("random");
+
+    note("idle: start cycle");
+    for (int row = 0; row < 64; row++) begin
+      probe_word[row] = 32'hA5A5_0000 | 32'(row);
+      write_weight_row(row, {4{probe_word[row]}});
+    end
+    request_bist("idle", 1'b1, -1, update);
+    stop_run_after(update + PROBE_EDGES, 0, stopped);
+    count_zeroed("idle", rows);
+    check_start("idle", rows, rows_zeroed_for(stopped, update + IDLE_START_EDGES), "one cycle after the request");
+    bist_status(status);
+    expect_value("MBIST_STATUS after rst_n stopped the idle run", status, 16'h0);
+
+    note("idle: a whole run");
+    request_bist("idle run", 1'b0, -1, update);
+    expect_run("idle run", out_index, 0, 1'b0);
+    note($sformatf("idle run: BIST_ACTIVE seen set %0d and clear %0d clk cycles after the update", run_seen_at - update,
+                   run_gone_at - update));
+    check_weight_row(0, 128'h0);
+    check_cdf_row(0, 256'h0);
+    for (int row = 0; row < 64; row++)
+      probe_word[row] = case_weights[row][31:0];
+    tables_again(1'b0, 0);
+
+    note("request in the first pass, with the next tile's inputs taken");
+    start_streams(0, 2);
+    do
+      reg_read(ADDR_STATUS, value);
+    while (!value[0] && out_index == 0);
+    request_bist("first pass", 1'b0, -1, update);
+    if (out_index != 0)
+      fail("first pass: a word of tile 0 left before the request");
+    expect_run("first pass", WORDS_PER_TILE, 3 * WORDS_PER_TILE / 4, 1'b1);
+    check_counters(1, 0, 0, 0);
+    tables_again(1'b1, 1);
+    tile = 1;
+
+    for (int group = 0; group < 3; group++) begin
+      int words;
+      note($sformatf("request at the last symbol of pass %0d, the hyperprior held there", group));
+      words = tile * WORDS_PER_TILE + 128 * (group + 1);
+      feed_until(tile + 1);
+      hp_limit = tile * HYPERPRIOR_BEATS + 256 * (group + 1);
+      wait_words(words, 20000, $sformatf("pass %0d of tile %0d", group, tile));
+      clk_cycles(200);
+      if (out_index != words)
+        fail($sformatf("pass %0d: %0d words out with the hyperprior held, expected %0d", group, out_index, words));
+      release_hp_limit = (tile + 1) * HYPERPRIOR_BEATS;
+      request_bist($sformatf("pass %0d end", group), 1'b0, 2, update);
+      release_hp_limit = -1;
+      expect_run($sformatf("pass %0d end", group), (tile + 1) * WORDS_PER_TILE, tile * WORDS_PER_TILE + 384, 1'b0);
+      tiles_counted++;
+      check_counters(tiles_counted, count_first, 0, 0);
+      tables_again(1'b0, 0);
+      tile++;
+    end
+
+    note("request with the tile's last latent held on the port");
+    feed_until(tile + 1);
+    lat_hold_at = tile * WORDS_PER_TILE + WORDS_PER_TILE - 1;
+    wait_words(lat_hold_at, 20000, "last latent held");
+    clk_cycles(200);
+    request_bist("last latent held", 1'b0, -1, update);
+    expect_waiting("last latent held", (tile + 1) * WORDS_PER_TILE, 3000, 1'b0);
+    lat_hold_at = -1;
+    expect_run("last latent held", (tile + 1) * WORDS_PER_TILE, 0, 1'b0);
+    tiles_counted++;
+    check_counters(tiles_counted, count_first, 0, 0);
+    tables_again(1'b0, 0);
+    tile++;
+
+    for (int release_after = 0; release_after < 6; release_after++) begin
+      string what;
+      what = $sformatf("last latent let go %0d edges after the update", release_after);
+      note(what);
+      feed_until(tile + 1);
+      lat_hold_at = tile * WORDS_PER_TILE + WORDS_PER_TILE - 1;
+      wait_words(lat_hold_at, 20000, what);
+      clk_cycles(20);
+      request_bist(what, 1'b1, release_after, update);
+      while (out_index < (tile + 1) * WORDS_PER_TILE)
+        @(negedge clk);
+      last_word = last_word_edge;
+      stop_run_after(last_word + PROBE_EDGES, tile + 1, stopped);
+      tap_ir(IR_BYPASS);
+      reg_write(ADDR_CTRL, 32'h0);
+      count_zeroed(what, rows);
+      check_start(what, rows, rows_zeroed_for(stopped, finished_start(update, last_word)), "its first cycle allowed");
+      tables_again(1'b0, 0);
+      tile++;
+    end
+
+    note("request late in a tile, output never stalled");
+    feed_until(tile + 1);
+    wait_words(tile * WORDS_PER_TILE + 200, 20000, "late request");
+    request_bist("late request", 1'b1, -1, update);
+    if (out_index >= (tile + 1) * WORDS_PER_TILE)
+      fail("late request: the tile ended before the request");
+    while (out_index < (tile + 1) * WORDS_PER_TILE)
+      @(negedge clk);
+    last_word = last_word_edge;
+    stop_run_after(last_word + PROBE_EDGES, tile + 1, stopped);
+    tap_ir(IR_BYPASS);
+    reg_write(ADDR_CTRL, 32'h0);
+    count_zeroed("late request", rows);
+    check_start("late request", rows, rows_zeroed_for(stopped, finished_start(update, last_word)), "its first cycle allowed");
+    tables_again(1'b0, 0);
+    tile++;
+
+    // The late request's run was stopped by rst_n, so one more run leaves DONE set for the next request.
+    note("idle run before the output stall");
+    request_bist("DONE set", 1'b0, -1, update);
+    expect_run("DONE set", out_index, 0, 1'b0);
+    tables_again(1'b0, 0);
+
+    note("request with the output stalled mid-tile, MBIST_STATUS read while it waits");
+    feed_until(tile + 1);
+    lat_hold_at = tile * WORDS_PER_TILE + 300;
+    wait_words(lat_hold_at, 20000, "output stalled");
+    clk_cycles(200);
+    request_bist("output stalled", 1'b0, -1, update);
+    expect_waiting("output stalled", (tile + 1) * WORDS_PER_TILE, 4000, 1'b1);
+    lat_hold_at = -1;
+    expect_run("output stalled", (tile + 1) * WORDS_PER_TILE, 0, 1'b0);
+    tiles_counted++;
+    check_counters(tiles_counted, count_first, 0, 0);
+    tables_again(1'b0, 0);
+    tile++;
+
+    note("request with the bitstream stopped mid-tile, then another instruction and ENABLE cleared");
+    stop_bitstream("instruction changed", tile);
+    request_bist("instruction changed", 1'b0, -1, update);
+    expect_waiting("instruction changed", (tile + 1) * WORDS_PER_TILE, 4000, 1'b1);
+    reg_write(ADDR_CTRL, 32'h0);
+    tap_ir(IR_BYPASS);
+    expect_waiting("instruction changed", (tile + 1) * WORDS_PER_TILE, 1000, 1'b0);
+    feed_until(tile + 1);
+    expect_run("instruction changed", (tile + 1) * WORDS_PER_TILE, 0, 1'b0);
+    tiles_counted++;
+    check_counters(tiles_counted, count_first, 0, 0);
+    tables_again(1'b0, 0);
+    tile++;
+
+    note("trst_n while a request waits");
+    stop_bitstream("trst_n", tile);
+    request_bist("trst_n", 1'b0, -1, update);
+    expect_waiting("trst_n", (tile + 1) * WORDS_PER_TILE, 1000, 1'b0);
+    tap_reset_pulse();
+    expect_waiting("trst_n", (tile + 1) * WORDS_PER_TILE, 2000, 1'b1);
+    feed_until(tile + 1);
+    expect_run("trst_n", (tile + 1) * WORDS_PER_TILE, 0, 1'b0);
+    tiles_counted++;
+    check_counters(tiles_counted, count_first, 0, 0);
+    tables_again(1'b0, 0);
+    tile++;
+
+    note("a second request edge while one waits");
+    stop_bitstream("second edge", tile);
+    request_bist("second edge", 1'b0, -1, update);
+    expect_waiting("second edge", (tile + 1) * WORDS_PER_TILE, 1000, 1'b0);
+    tap_ir(IR_BYPASS);
+    request_bist("second edge", 1'b0, -1, update);
+    expect_waiting("second edge", (tile + 1) * WORDS_PER_TILE, 2000, 1'b0);
+    feed_until(tile + 1);
+    expect_run("second edge", (tile + 1) * WORDS_PER_TILE, 0, 1'b0);
+    tiles_counted++;
+    check_counters(tiles_counted, count_first, 0, 0);
+    tables_again(1'b0, 0);
+    tile++;
+
+    // The tables stay loaded if no run has started, so the tile decodes again after the reset.
+    note("rst_n clears a waiting request");
+    stop_bitstream("rst_n", tile);
+    request_bist("rst_n", 1'b0, -1, update);
+    expect_waiting("rst_n", (tile + 1) * WORDS_PER_TILE, 2000, 1'b0);
+    @(posedge clk);
+    #(0.3 * clk_period * 1ns);
+    rst_n = 1'b0;
+    clk_cycles(8);
+    #(0.3 * clk_period * 1ns);
+    start_streams(tile, 1);
+    rst_n = 1'b1;
+    wait_words((tile + 1) * WORDS_PER_TILE, 20000, "tile after rst_n");
+    expect_waiting("rst_n", (tile + 2) * WORDS_PER_TILE, 4000, 1'b0);
+    bist_status(status);
+    expect_value("MBIST_STATUS after rst_n cleared the waiting request", status, 16'h0);
+    wait_idle("rst_n");
+    check_counters(1, tile, 0, 0);
+    tap_ir(IR_BYPASS);
+  endtask
+
   // SEQUENCE
   task automatic run_test(input string name);
     case (name)
@@ -2012,6 +2437,7 @@ module latdec_tb;
       "tap": test_tap();
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
+      "mbist_defer": test_mbist_defer();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask

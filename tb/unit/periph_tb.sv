@@ -422,7 +422,7 @@ module periph_tb #(
     #1;
 
     // Identification and configuration
-    reg_expect(16'h0000, 32'h4C440001, "ID");
+    reg_expect(16'h0000, 32'h4C440002, "ID");
     $display("crossing read took %0d reg_clk cycles", last_cycles);
     check(last_cycles >= 6 && last_cycles <= 14, "crossing latency out of range");
     reg_expect(16'h0001, LANES, "CONFIG");
@@ -456,7 +456,7 @@ module periph_tb #(
 
     // Crossing reads back to back
     reg_read(16'h0000, value, 1'b0);
-    check(value == 32'h4C440001, "back-to-back read 1");
+    check(value == 32'h4C440002, "back-to-back read 1");
     reg_read(16'h0001, value, 1'b0);
     check(value == LANES, "back-to-back read 2");
     reg_read(16'h1000 + 16'(4 * 7 + 0), value, 1'b1);
@@ -559,7 +559,7 @@ module periph_tb #(
     // TAP identification and bypass
     tap_reset();
     tap_shift(1'b0, 32, 64'h0, tap_out);
-    check(tap_out[31:0] == 32'h11ADC001, $sformatf("IDCODE after reset %h", tap_out[31:0]));
+    check(tap_out[31:0] == 32'h21ADC001, $sformatf("IDCODE after reset %h", tap_out[31:0]));
     tap_shift(1'b1, 4, 64'hF, tap_out);
     check(tap_out[3:0] == 4'b0001, "IR capture");
     tap_shift(1'b0, 9, 64'h0B5, tap_out);
@@ -569,7 +569,7 @@ module periph_tb #(
     check(tap_out[4:0] == 5'h06, $sformatf("unknown code as BYPASS %h", tap_out[4:0]));
     tap_shift(1'b1, 4, 64'h1, tap_out);
     tap_shift(1'b0, 32, 64'h0, tap_out);
-    check(tap_out[31:0] == 32'h11ADC001, "IDCODE selected again");
+    check(tap_out[31:0] == 32'h21ADC001, "IDCODE selected again");
     tap_shift(1'b1, 4, 64'h9, tap_out);
     tap_shift(1'b0, 16, 64'h0, tap_out);
     check(tap_out[15:0] == 16'h0000, "status before any run");

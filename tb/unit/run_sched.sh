@@ -3,7 +3,19 @@ set -u
 cd "$(dirname "$0")/../.."
 build=build/rtl_b
 mkdir -p "$build"
-sources="rtl/pass_sched.sv rtl/ctx_fetch.sv rtl/lat_store.sv rtl/lat_pack.sv tb/unit/sched_tb.sv"
+
+# The units instantiate clock_gate, which wraps the kit's gate cell.
+cat > "$build/icg.sv" <<'CELL'
+module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  logic open_level;
+  always_latch
+    if (!CLK)
+      open_level = ENA | SE;
+  assign GCLK = CLK & open_level;
+endmodule
+CELL
+
+sources="rtl/pass_sched.sv rtl/ctx_fetch.sv rtl/lat_store.sv rtl/lat_pack.sv rtl/clock_gate.sv $build/icg.sv tb/unit/sched_tb.sv"
 status=0
 for lanes in 3 4 5; do
   verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
