@@ -234,11 +234,39 @@ routed block. The edit file disconnects and connects pins and creates nets. Only
 spares and the pins that the change rewires may be touched, and the stage adds,
 moves and removes no cell, keeps fill and decap, and routes only the touched nets.
 Sign-off's ``frozen`` check, with ``base_layers``, pins, pin order and outline
-kept, is configured in ``signoff/latdec_eco.toml``. Where the router finds no
+kept, is configured in ``signoff/latdec_eco.toml`` for a dry run, and in
+``signoff/latdec.toml`` against the rebuilt release 1.2 block for release 1.3. Where the router finds no
 access point for a pin of an untouched net (``DRT-1231``), that pin is
 disconnected and connected again in the edit file, so that its net is rerouted
 with the change. A change that uses spares must still pass the whole sign-off with
 its own configuration.
+
+Release 1.3: what the chip receives anew
+----------------------------------------
+
+Release 1.3 is release 1.2's block with a change in metal alone. Every cell, its
+place and orientation, fill, decap and taps are release 1.2's, and only wires and
+vias on the signal layers change, on the nets that ``eco/deferred_bist_revision.txt``
+touches. The LEF, the pins (layer, shape, place, order) and the outline are
+unchanged, so the top level takes the block without a change of its floorplan or
+its grid.
+
+* New views: the GDS, the netlist, the SPEF of each corner, the timing models
+  (the changed nets move a few arcs by picoseconds) and the mode SDC files as
+  written from the new block. The scan description is unchanged: the used spare
+  flop stays on its chain in its place.
+* ``ID`` reads 0x4C440002 and the TAP's IDCODE captures 0x21ADC001 (version 2, part
+  and manufacturer unchanged).
+* A memory self-test requested through the TAP while the decoder is decoding now
+  waits until the tile in progress has finished and every one of its latents has
+  left on the latent port, and no new tile starts meanwhile (interface, *Deferred
+  start*). ``MBIST_STATUS.DONE`` falls at the request. With the decoder idle, as on
+  the tester, a run starts one ``clk`` cycle later than in release 1.2 and takes
+  the same number of cycles. Software that starts a run while decoding should clear
+  ``CTRL.ENABLE`` first, and must reload the tables and pulse ``rst_n`` after it.
+* The change uses 20 spare gates and one spare flop in eight clusters. The unused
+  spares keep the reach of the inverter, ``NAND2``, ``NOR2``, complex gate and scan
+  flop. ``make check-spares`` lists the used ones.
 
 Known weak points
 -----------------
