@@ -146,9 +146,11 @@ place: detail-place
 # CHECKS
 CHECK_DB ?= $(DPL_OUT)
 
+CHECK_SCAN_CHAINS ?= $(if $(filter metal_eco,$(FINAL_STAGE)),$(BASE_FLOW_DIR),$(FLOW_DIR))/scan_chains.txt
+
 check-floorplan:
 	@mkdir -p $(LOG_DIR)
-	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	CHECK_DB=$(CHECK_DB) CHECK_SCAN_CHAINS=$(CHECK_SCAN_CHAINS) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	  scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log; \
 	exit $${PIPESTATUS[0]}
 
@@ -180,7 +182,7 @@ place-survey:
 	status=$$?; grep -v '^\[' $(SURVEY_OUT); exit $$status
 
 ci-flow: scan-stitch
-	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(SCAN_STITCH_OUT)
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(SCAN_STITCH_OUT) CHECK_SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt
 
 # LANDING CHECK
 # The function checks run beside the flow, and the early sign-off beside the floorplan and

@@ -327,7 +327,9 @@ verdict pin_sides [expr {[llength $pin_problems] == 0}] \
 # The chains as written are traced again in the database.
 set chains [dict create]
 set listed [dict create]
-set fh [open $flow_dir/scan_chains.txt]
+# A metal-only change keeps its base's chains, which the base's stitch listed.
+set chains_file [expr {[info exists ::env(CHECK_SCAN_CHAINS)] ? $::env(CHECK_SCAN_CHAINS) : "$flow_dir/scan_chains.txt"}]
+set fh [open $chains_file]
 while {[gets $fh line] >= 0} {
   if {[string match #* $line] || [string match chain* $line]} {
     continue

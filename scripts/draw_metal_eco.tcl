@@ -25,6 +25,12 @@ if {![llength $touched_nets] || ![llength $touched_insts]} {
 }
 
 read_db $::env(FINAL_ODB)
+foreach net [[block] getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [[block] getInsts] {
+  $inst setDoNotTouch 0
+}
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst getName] ni $touched_insts} {
     odb::dbInst_destroy $inst
