@@ -247,13 +247,13 @@ Release 1.3: what the chip receives anew
 Release 1.3 is release 1.2's block with a change in metal alone. Every cell, its
 place and orientation, fill, decap and taps are release 1.2's, and only wires and
 vias on the signal layers change, on the nets that ``eco/deferred_bist_revision.txt``
-touches. The LEF, the pins (layer, shape, place, order) and the outline are
-unchanged, so the top level takes the block without a change of its floorplan or
-its grid.
+touches. The pins (layer, shape, place, order) and the outline are unchanged,
+so the top level takes the block without a change of its floorplan or its grid.
+The LEF differs from release 1.2's only in its obstruction shapes on the lower
+metals, which follow the rerouted wires (run r21).
 
-* New views: the GDS, the netlist, the SPEF of each corner, the timing models
-  (the changed nets move a few arcs by picoseconds) and the mode SDC files as
-  written from the new block. The scan description is unchanged: the used spare
+* New views: the GDS, the netlist, the LEF, the SPEF of each corner, the timing
+  models and the mode SDC files as written from the new block (run r21). The scan description is unchanged: the used spare
   flop stays on its chain in its place.
 * ``ID`` reads 0x4C440002 and the TAP's IDCODE captures 0x21ADC001 (version 2, part
   and manufacturer unchanged).

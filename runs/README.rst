@@ -16,7 +16,10 @@ the flow's global-route figures, with the flow of ``cfb3434``). r18 reused r17's
 stages up to the scan swap and ran the spare and decap stages from the working tree
 before and while they were committed (up to ``4766d1c``); its figures are the
 flow's own after its ECO's first round, before the second round crashed. r19 was
-built from a fresh clone into an empty build folder.
+built from a fresh clone into an empty build folder. r20 is the series of
+metal-only trials on r19's own block, with the figures of the scratch sign-off run
+on the last trial (v4, the edits of ``08af151``), and r21 is the release run of 1.3,
+from a fresh clone into an empty build folder.
 
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
 run  commit  LANES stage reached    WNS ns TNS ns hold ns overflow DRC area um2 cells  record
@@ -41,6 +44,8 @@ r16  cfb3434 3     sign-off FAIL    +0.014 0.000  +0.013  0        0   8339     
 r17  3275f45 3     release PASS     +0.024 0.000  +0.014  0        0   8351     57,655 r16
 r18  4766d1c 3     ECO, stopped     -0.005 -0.005 +0.010  0        0   n/a      n/a    r18
 r19  e7c4dc9 3     release PASS     +0.015 0.000  +0.014  0        0   8606     59,920 r18
+r20  08af151 3     metal ECO, trial +0.015 0.000  +0.014  n/a      0   8606     59,920 r20
+r21  093ff44 3     release PASS     +0.015 0.000  +0.014  0        0   8606     59,920 r20
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
 
 Power is not in the table. At the workload of r10, sign-off's ``power_mw`` is
