@@ -213,10 +213,10 @@ ECO_SETUP_TARGET = 10
 ECO_HOLD_TARGET = 10
 
 # METAL-ONLY CHANGE
-# The block is release 1.2's (built again from its own commit at its own thread count) with
-# the change of the edit file wired through spares in metal alone. FINAL_STAGE = eco builds
-# this commit's RTL from scratch instead.
-FINAL_STAGE = metal_eco
+# FINAL_STAGE = metal_eco rebuilds the base commit's block (at its own thread count) and wires
+# the change of the edit file through spares in metal alone. FINAL_STAGE = eco builds this
+# commit's RTL from scratch.
+FINAL_STAGE = eco
 BASE_COMMIT = e7c4dc9
 BASE_THREADS = 10
 METAL_ECO_EDITS = eco/deferred_bist_revision.txt

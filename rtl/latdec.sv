@@ -62,6 +62,17 @@ module latdec #(
     .port_en    (reg_port_en)
   );
 
+  // reg_rst_n in the core clock
+  logic reg_rst_core_n;
+
+  reset_sync u_reg_reset_core (
+    .clk        (clk),
+    .rst_n      (reg_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (reg_rst_core_n),
+    .port_en    ()
+  );
+
   assign scan_out = '0;
 
   // NETS
@@ -406,6 +417,7 @@ module latdec #(
     .reg_rdata   (reg_rdata),
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .reg_rst_core_n (reg_rst_core_n),
     .dec_enable  (dec_enable),
     .busy        (busy),
     .bist_active (bist_active),

@@ -15,6 +15,7 @@ module reg_if #(
   // core
   input  logic         clk,
   input  logic         rst_n,         // synchronized
+  input  logic         reg_rst_core_n, // reg_rst_n port, synchronized into clk
   output logic         dec_enable,
   input  logic         busy,
   input  logic         bist_active,
@@ -240,16 +241,22 @@ module reg_if #(
   logic [2:0]  read_word;
   logic [31:0] register_value;
 
+  // The register side's request and ctrl_enable hold their power-up values until its own reset
+  // has passed the reset chain, so both synchronizers stay clear while reg_rst_n is low too.
+  logic crossing_rst_n;
+
+  assign crossing_rst_n = rst_n && reg_rst_core_n;
+
   sync_2ff u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (crossing_rst_n),
     .d     (request),
     .q     (request_seen)
   );
 
   sync_2ff u_enable_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (crossing_rst_n),
     .d     (ctrl_enable),
     .q     (dec_enable)
   );

@@ -1,20 +1,10 @@
 include = ["signoff/latdec.limits.toml", "signoff/latdec_power.toml"]
 design = "design.json"
 
-[vars]
-base = "build/base/flow/final.odb"
-
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
-
-# METAL-ONLY CHANGE
-# The block is release 1.2's, rebuilt from its commit, with the change wired through spares.
-[frozen]
-start = "$base"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.3 changes wires and vias only: every cell, its place and orientation, fill, decap and taps are release 1.2's"
 
 # MODES
 [[mode]]
@@ -62,7 +52,7 @@ reason = "test_mode hands each reset port straight to its domain so that the tes
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "bist"]
-reason = "each reset port enters its domain's reset_sync chain"
+reason = "each reset port enters its domain's reset_sync chain, and reg_rst_n also enters one in clk that holds the core side of the register crossing"
 
 [[crossing]]
 scheme = "other"
@@ -95,7 +85,7 @@ reason = "MBIST_RUN request level from tck into the core"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done_reg", "u_mbist.fail_any_reg", "u_mbist.g_compare*.fail_bit_reg"]
-reason = "each status bit is synchronised into tck, and DONE rises only after the fail bits have settled"
+reason = "each status bit is synchronised into tck within one clk period, and DONE rises two clk cycles after fail_any and three after the last fail bit"
 
 # SCAN
 [[inserted]]

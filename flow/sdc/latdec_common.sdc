@@ -74,8 +74,9 @@ if {!$tester_clock} {
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# The MBIST status bits reach the TAP's synchronisers within a tck period.
-set_max_delay -ignore_clock_latency 20000 -from [get_clocks clk] -to [get_clocks tck]
+# The MBIST status bits reach the TAP's synchronisers within a core period. DONE rises two core
+# cycles after FAIL and three after the last fail bit, so a capture that sees DONE also sees them.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # RESETS
@@ -88,9 +89,12 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# reg_rst_n does the same for the register port, bounded by a register clock period.
+# reg_rst_n does the same for the register port, bounded by a register clock period. It also
+# enters a chain in the core clock, which holds the core side of the register crossing, and
+# that path takes a core period.
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency $reg_clk_period -from [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports reg_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # trst_n clears TAP flops of both tck edges, so a budget against one edge fails at the other.
