@@ -71,7 +71,8 @@ module jtag_tap (
   end
 
   // STATUS CROSSING
-  // The status bits are stable once DONE is set, so DONE as seen in tck qualifies them.
+  // DONE rises two clk cycles after the fail bits settle, and the SDC holds every status path
+  // to one clk period, so DONE as seen in tck qualifies the bits beside it.
   logic [15:0] status_seen;
   logic [15:0] status_capture;
 

@@ -224,6 +224,57 @@ foreach name [lsort [dict keys $far_gates]] {
   }
 }
 puts "Gates out of reach: [dict size $far_gates] leaf nets, $reach_buffers buffers added"
+
+# GATES ABOVE THE LEAVES
+# The builder can hang a gate on a buffer one level above the leaves. In the trial r22 such a
+# gate clocked the feature port's data registers 70 ps before the mean at SS, past the port skew
+# that sign-off allows. A clk gate with fewer tree buffers above it than most gates have gets
+# buffers at its own place until it has as many.
+proc buffers_above {pin} {
+  set count 0
+  set net [$pin getNet]
+  while {1} {
+    set source [driver $net]
+    if {$source eq "NULL" || ![string match clkbuf_* [[$source getInst] getName]]} {
+      return [list $count [$net getName]]
+    }
+    incr count
+    set net [[signal_input [$source getInst]] getNet]
+  }
+}
+
+set gate_depths {}
+foreach inst [[block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lassign [buffers_above [$inst findITerm CLK]] count root
+    if {$root eq "clk"} {
+      lappend gate_depths [list $count $inst]
+    }
+  }
+}
+set depth_count [dict create]
+foreach entry $gate_depths {
+  dict incr depth_count [lindex $entry 0]
+}
+set usual_depth [lindex [lsort -integer -stride 2 -index 1 -decreasing $depth_count] 0]
+set raise_buffers 0
+foreach entry $gate_depths {
+  lassign $entry count inst
+  set clock_pin [$inst findITerm CLK]
+  lassign [$clock_pin getAvgXY] found x y
+  for {} {$count < $usual_depth} {incr count} {
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(CTS_BUFFER)] "clkbuf_raise_$raise_buffers"]
+    set net [odb::dbNet_create [block] "clknet_raise_$raise_buffers"]
+    $net setSigType CLOCK
+    [signal_input $buffer] connect [$clock_pin getNet]
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    place_at_centre $buffer [list [list [$clock_pin getName] $x $y]]
+    incr raise_buffers
+  }
+}
+puts "Gates above the leaves: $raise_buffers buffers added, most clk gates $usual_depth buffers deep"
 connect_supplies
 detailed_placement
 
