@@ -163,7 +163,13 @@ the bench reads ``STATUS.BIST_ACTIVE`` over the register port.
 Status
 ------
 
-``FAIL`` is the OR of the twelve memory bits. The last column gives the status read
+``FAIL`` is the OR of the twelve memory bits. Counted from the cycle in which the
+run steps to its last read address, the last fail bit is set 4 ``clk`` cycles later,
+``FAIL`` 5 and ``DONE`` 7. Each status bit crosses into ``tck`` through its own
+synchronizer flop, and every path from ``clk`` to ``tck`` is bounded at one ``clk``
+period, so a Capture-DR that sees ``DONE`` also sees every fail bit.
+
+The last column gives the status read
 when that memory alone fails, as ``test=mbist_fault`` reads it with a stuck bit
 planted in that memory. A run with no failing memory reads 0x0001. With several
 failing memories the reading holds ``DONE``, ``FAIL`` and each of their bits.

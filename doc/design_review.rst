@@ -349,6 +349,49 @@ sign-off. The rows name the bench run ``test=mbist_defer`` and the release run r
      - Added to the table.
      - r21's metal-only stage report
 
+Power-up and reset review
+-------------------------
+
+The plan's *Clocks and resets*, with the chain that holds the core side of the
+register crossing while ``reg_rst_n`` is low, was reviewed against the requirements
+and the interface alone, by working resets edge by edge at power-up and in
+mid-traffic. The review read no RTL and ran no simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - ``rst_n`` alone at its minimum length, falling just after the core raised its acknowledge: the core's reset clears the acknowledge after the register side's first synchronizer flop has caught it, the register side completes the access, and the core, out of reset after 8 ``clk`` cycles (9.4 ns, under two ``reg_clk`` periods), can still see the request high and run the access again. Its second acknowledge can then complete the register side's next read with the first read's data.
+     - Not fixed in this release. The proposed fixes are to keep the core's acknowledge level and request synchronizer out of ``rst_n`` (the ``reg_rst_n`` chain clears them), or to add 3 ``reg_clk`` cycles to the minimum of ``rst_n``.
+     - open, no test yet
+   * - P2
+     - medium
+     - The plan kept the held address, write flag and data stable only while the request is high. If they had a reset, a ``reg_rst_n`` whose fourth ``reg_clk`` edge met the core's fourth ``clk`` edge at slow core periods would mix reset and held address bits in the access that the core takes.
+     - The held fields have no reset, and the plan says so.
+     - the RTL's held fields (read); ``test=port_resets`` steps ``reg_rst_n`` through every ``reg_clk`` cycle of a row write at 5 and 10 ns
+   * - P3
+     - low
+     - The plan's edge counts for the new chain were off by one (no access "from the third edge" against a possible access at the fourth), and the interface named only a row write among the accesses that the core takes before a ``reg_rst_n`` drops them.
+     - One count: an access up to the fourth ``clk`` edge after the fall, none from then to the fifth after the rise. The interface lists a row write, a ``CLEAR`` and a refusal counted in ``ERR_TABLE``.
+     - ``test=reset_order``, ``test=resets``
+   * - P4
+     - medium
+     - The plan did not say in what order ``DONE`` and the fail bits are set, nor that the self-test request comes from a flop that ``trst_n`` clears.
+     - The memory self-test notes and the RTL give both: ``DONE`` rises two ``clk`` cycles after ``FAIL`` and three after the last fail bit, the status paths into ``tck`` are bounded at one ``clk`` period, and ``mbist_run`` is a ``tck`` flop cleared by ``trst_n``.
+     - ``test=mbist_fault``; sign-off timing of the ``clk`` to ``tck`` bound
+   * - P5
+     - low
+     - After ``test_mode`` falls, the reset chains and the self-test request flops hold what the last scan pattern left.
+     - The integration notes ask for each reset at its minimum length after ``test_mode`` falls.
+     - documented only
+
 Open points
 -----------
 

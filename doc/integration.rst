@@ -122,7 +122,10 @@ the stream and register ports accept transfers again are given in the plan,
 clock slower than ``reg_clk`` lengthens it.
 
 * In ``shift`` and ``capture`` the reset ports drive the resets of their domains
-  directly, so the tester controls them.
+  directly, so the tester controls them. The reset chains and the self-test request
+  flops are on the scan chains and keep what the last pattern left, so after
+  ``test_mode`` falls each reset must be held low for its minimum length before the
+  block is used.
 * ``trst_n`` must be released while ``tms`` is high, so that the TAP stays in
   Test-Logic-Reset. The SDC bounds its release by half a ``tck`` period in place of
   recovery and removal checks.

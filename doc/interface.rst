@@ -63,23 +63,31 @@ the edge at which it sees ``reg_ack``. It may then lower ``reg_req`` or present 
 next access at once, and the block counts a request that is still high after that
 edge as a new access. Read data is valid in the ``reg_ack`` cycle and 0 for a write.
 
-An access to the staging words of a table window completes within three ``reg_clk``
-cycles. Every other access crosses into ``clk`` and back, which takes about ten
-``reg_clk`` cycles.
+A write to a window word other than the last of its row completes within three
+``reg_clk`` cycles of the request. Window reads, last-word writes and every other
+access cross into ``clk`` and back, and complete within 8 ``reg_clk`` cycles and 8
+``clk`` cycles of the request, or of the end of ``rst_n`` when it holds them. After
+``reg_rst_n`` both bounds are counted from the fourth ``reg_clk`` edge that samples it
+high.
 
 Register map
 ------------
 
 Addresses count 32-bit registers. Unlisted addresses read 0 and ignore writes.
+Bits that a register does not list read 0 and ignore writes.
 
 ======== ================ ===== ====================================================
 address  name             type  contents
 ======== ================ ===== ====================================================
 0x0000   ``ID``           RO    0x4C440002 (release 1.3; 0x4C440001 before)
 0x0001   ``CONFIG``       RO    bits 3:0: ``LANES``
-0x0002   ``CTRL``         RW    bit 0 ``ENABLE``: the decoder may start tiles. Bit 1
-                                ``CLEAR``: write 1 to zero the counters below; it
-                                reads 0. Reset 0 by ``reg_rst_n``.
+0x0002   ``CTRL``         RW    bit 0 ``ENABLE``: the decoder may start tiles. A tile
+                                starts once its feature tile is complete, and then
+                                runs to its end even if its hyperprior or bitstream
+                                comes later. Bit 1 ``CLEAR``: write 1 to zero the
+                                counters below; it reads 0. Reset 0 by
+                                ``reg_rst_n``. A write takes effect in the core
+                                within three ``clk`` cycles of its ``reg_ack``.
 0x0003   ``STATUS``       RO    bit 0 ``BUSY`` (a tile is in progress), bit 1
                                 ``BIST_ACTIVE``, bit 8 ``TRUNC``, bit 9 ``LONG``,
                                 bit 10 ``STATE``, bit 11 ``TABLE``, bit 12 ``FRAME``:
@@ -89,10 +97,13 @@ address  name             type  contents
 0x0006   ``ERR_LONG``     RO    tiles with a long segment
 0x0007   ``ERR_STATE``    RO    tiles with a final state other than 65536
 0x0008   ``ERR_TABLE``    RO    table accesses refused because the decoder ran
-0x0009   ``ERR_FRAME``    RO    feature beats whose ``ft_last`` was wrong
+0x0009   ``ERR_FRAME``    RO    feature beats whose ``ft_last`` was wrong. The block
+                                frames a feature tile by counting 512 beats, and
+                                only checks ``ft_last``.
 0x000A   ``TILE_CYCLES``  RO    bits 15:0: cycles from the first issue of the previous
                                 tile to the first issue of the last tile started,
-                                held at 65535 when longer
+                                held at 65535 when longer. Reads 0 until the second
+                                tile since ``rst_n`` reaches its first issue.
 0x1000   ``WT[row][w]``   RW    weight window, address 0x1000 + 4*row + w, row 0 to
                                 255, w 0 to 3 (bits 32w+31:32w of the row)
 0x2000   ``CDF[row][w]``  RW    CDF window, address 0x2000 + 8*row + w, row 0 to 63,
@@ -101,7 +112,9 @@ address  name             type  contents
 
 ``TILES`` and the ``ERR_*`` registers are 32-bit counters. They are cleared by
 ``rst_n`` and by ``CTRL.CLEAR``, and wrap. ``TILE_CYCLES`` is a measurement, cleared
-only by ``rst_n``.
+only by ``rst_n``. A tile is counted in ``TILES`` and in its error counters in the
+few cycles after its last latent is decoded, whether or not its words have left the
+latent port.
 
 Table windows
 ~~~~~~~~~~~~~
@@ -148,9 +161,10 @@ Deferred start
 ~~~~~~~~~~~~~~
 
 The core holds a rising edge of the request until the decoder has finished. It
-waits while a tile is in progress (``STATUS.BUSY``, from the tile's first context read
-to its last latent written) and until every latent of the tile has been taken on
-the latent port. While a request waits, no new tile starts,
+waits while a tile is in progress (``STATUS.BUSY``, from the tile's first context read,
+which begins once the tile's features are complete, to its last latent written) and
+until every latent of the tile has been taken on the latent port. While a request
+waits, no new tile starts,
 the tile in progress runs to its end, and every one of its latents leaves on
 ``lat_data``. The run then starts in the first ``clk`` cycle in which the decoder has
 finished, the cycle after the tile's last word was taken at the earliest, and takes
@@ -165,7 +179,8 @@ the memories.
   reads 1 while the tile runs.
 * A waiting request stays until its run starts. Changing the instruction, or
   ``trst_n`` falling, does not withdraw it: the run still starts when the decoder
-  has finished. Only ``rst_n`` clears a waiting request.
+  has finished. Only ``rst_n`` clears a waiting request. A request that is still
+  high when ``rst_n`` ends starts no run.
 * A second rising edge while a request waits is merged with it, so one run starts.
   An edge seen in the cycle in which a waiting run starts starts it again one cycle
   later, as an edge during a run restarts the run.
@@ -184,6 +199,8 @@ BIST runs March C- on every memory at once, at the ``clk`` rate:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), over each memory's
 own depth, with all-zero and all-one words. A run takes about 2,600 ``clk`` cycles.
 It leaves every memory at zero, so the tables must be loaded again afterwards.
+Feature beats that the block takes while a run is active are lost, so ``rst_n`` must
+follow such a run, and each stream then starts again at a tile boundary.
 
 Where requests meet
 -------------------
@@ -197,9 +214,12 @@ table read while decoding         returns 0, counted in ``ERR_TABLE``
 ``CTRL.ENABLE`` cleared mid-tile  the tile finishes, no new tile starts
 register access while ``rst_n``   staging accesses complete; all others wait
 is low                            and complete after the core leaves reset
-register access while             no ``reg_ack``; the access is lost, except that a
-``reg_rst_n`` is low              row write the core has already taken completes
-                                  with the staged words
+register access while             no ``reg_ack``; the access is lost, except that an
+``reg_rst_n`` is low              access the core has already taken completes (a row
+                                  write with the staged words, a ``CLEAR``, a refusal
+                                  counted in ``ERR_TABLE``). A request still high when
+                                  the reset ends is served as a new access, on the
+                                  cleared staging words.
 MBIST_RUN while decoding          the run waits until the tile in progress has
                                   finished and its latents have left, and no new
                                   tile starts (TAP, *Deferred start*)

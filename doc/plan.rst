@@ -211,9 +211,11 @@ A lane takes a new symbol every fourth cycle at most, so its S1 follows its prev
 symbol's S4. Issue is in symbol order, up to two symbols a cycle. At three lanes
 three symbols issue in four cycles and a tile takes 5462 cycles of issue.
 
-A tile starts when ``ctx_fetch`` begins reading its contexts, a few cycles before its
-first issue, and ``ENABLE`` is sampled then. ``BUSY`` is high from that point until
-the tile's last group word is written, so table writes never meet the read-ahead.
+A tile starts when ``ctx_fetch`` begins reading its contexts, as soon as its feature
+tile is complete and the context reads of the tile before it are done, whether or
+not its hyperprior and bitstream have arrived, and ``ENABLE`` is sampled then.
+``BUSY`` is high from that point until the tile's last group word is written, so
+table writes never meet the read-ahead.
 
 Issue rule
 ~~~~~~~~~~
@@ -366,14 +368,23 @@ In test mode the reset ports drive the resets directly, bypassing the chains.
 
 The register crossing is a four-phase handshake of a request level and an
 acknowledge level, each through a ``sync_2ff``. Its payload is held stable while the
-request is high. A register-port reset drops the request at once, but the core can
-still act on it for up to four ``clk`` edges, until its synchronizer has seen the
-drop and a row write it took has reached the memory. The staging words are therefore
-cleared only in the cycle after the reset ends, and the reset's minimum length in
-``clk`` cycles keeps the payload stable over those edges at any core period. Either side's reset clears only its own level, and the handshake
-recovers by itself: a request that the core side was handling when it reset is
-carried out again afterwards, which is harmless because every core access is
-idempotent.
+request is high. The register side clears the request and ``CTRL.ENABLE`` only when
+``reg_rst_n`` has passed its chain, at the fourth ``reg_clk`` edge, and until then
+they keep their value, which at power-up is arbitrary. A second ``reset_sync`` chain,
+clocked by ``clk``, therefore samples the ``reg_rst_n`` port, and the core holds its
+request and enable synchronizers clear while that chain is low. Counting ``clk``
+edges that sample the port, the core can still take an access up to the fourth
+edge after the fall, and from then until the fifth edge after the rise it takes
+none and ``dec_enable`` is 0. The register side has been reset by then, whichever
+reset comes first. A row write that the core took at the fourth edge still reaches
+the memory, so the staging words are cleared only in the cycle after the reset
+ends, and the reset's minimum length in ``clk`` cycles keeps the payload stable over
+those edges at any core period. The held address, write flag and data have no
+reset and change only when the register side takes a new access. ``rst_n`` clears
+only the core side, and the handshake recovers by itself: a request that the core
+side was handling when it reset is carried out again afterwards. Every core access
+is idempotent, but the second acknowledge of such an access can meet the register
+side's next access (*Design review*, *Power-up and reset review*, P1).
 
 Modes
 -----
@@ -740,24 +751,25 @@ runs M1 and M2 rails, M5 and M6 straps, and an M7, M8 and M9 mesh, with a grid o
 each memory's M4 supply pins. M8 and M9 carry power only, so their straps are 1.6
 um wide every 5.4 um for each rail. Straps every 21.6 um dropped 3.9%, most of it
 on those two layers between a bump and the group memories on the east edge. Each
-bump feeds every strap of its rail under a 16 um pad. The specification's 3% of drop holds at 1.25 times
-the power of sustained decode. Static drop is linear in the current, so the
-sign-off check holds the workload's own power to 2.4%. The memories count 3 mW each
-for a 256x128 or 64x256 and 1.5 mW for a 128x64, 30 mW for the twelve memories at
-three lanes. In r12 the logic draws 12.5 mW at the workload (TT), so the block
-draws 42.5 mW (48.3 mW in r10, before the clock gates).
+bump feeds every strap of its rail under a 16 um pad.
 
-Sign-off's ``power_mw`` is larger, 71.6 mW in r12, because it adds each memory's
-figure (``macro_mw`` in ``signoff/latdec.limits.toml``) to the power of the memory's
-Liberty view, and the kit's placeholder views give 29.1 mW for the twelve. The
-``ir`` check loads the grid with ``power_mw`` and holds it to 2.4%. The check is
-not stricter than the specification everywhere. The workload run spends about 39%
-of its ``clk`` cycles between tiles, so the logic draws about 1.6 times its run
-average while it decodes, and 1.25 times sustained decode puts the logic near
-twice the figure that the check loads. The extra memory power of the check sits
-at the memories. The drop in the logic's rows at the specification's load has not
-been run, and we list it as open. ``scripts/block_power.py`` splits ``power_mw``
-into these parts for any sign-off run.
+The specification's 3% of drop holds at 1.25 times the power of sustained decode.
+Static drop is linear in the current, so the sign-off check holds the drop at the
+power of sustained decode to 2.4%. Sign-off takes power and drop over the workload
+run's back-to-back tiles, from the first word of its second tile to the first word
+of its last, which the bench prints as the figures ``sustained_from_ns`` and
+``sustained_to_ns``. The rest of the run loads tables and waits between tiles, so
+the logic draws more in that window than over the whole run. The memories count
+3 mW each for a 256x128 or 64x256 and 1.5 mW for a 128x64, 30 mW for the twelve
+memories at three lanes.
+
+Sign-off's ``power_mw`` adds each memory's figure (``macro_mw`` in
+``signoff/latdec.limits.toml``) to the power of the memory's Liberty view, and the
+kit's placeholder views give about 29 mW for the twelve, so the ``ir`` check loads
+the memories with more than the specification's figures and the logic with its own
+power in sustained decode. ``scripts/block_power.py`` splits ``power_mw`` into these
+parts for any sign-off run. The logic power target is set over the whole workload
+run, which ``make workload-power`` measures with ``signoff/latdec_workload.toml``.
 
 Spare cells and decoupling
 --------------------------
