@@ -87,7 +87,7 @@ run_openroad = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(S
 
 .PHONY: all ci signoff check-spares synth floorplan-init floorplan macros pins taps pdn scan-swap spares global-place \
 	scan-stitch detail-place place check-floorplan place-survey block-power ci-flow ci-model ci-function \
-	ci-fourstate ci-early clock-gating-table flow-signoff-table clean
+	ci-fourstate ci-early workload-power clock-gating-table flow-signoff-table clean
 
 all: place
 
@@ -222,6 +222,7 @@ signoff: gds power-sources synth
 	$(SIGNOFF) run signoff/latdec.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	FLOW_DIR=$(FLOW_DIR) FINAL_ODB=$(FINAL_ODB) FINAL_STAGE=$(FINAL_STAGE) BASE_FLOW_DIR=$(BASE_FLOW_DIR) \
 	  scripts/own_checks.sh || status=1; \
+	$(MAKE) --no-print-directory workload-power || status=1; \
 	exit $$status
 
 # Power with the specification's memory figures in place of sign-off's memory estimate.
@@ -229,6 +230,14 @@ SIGNOFF_OUT ?= build/signoff/latdec
 
 block-power:
 	$(PYTHON) scripts/block_power.py $(SIGNOFF_OUT)
+
+# Sign-off takes power over sustained decode. The logic power target is set over the whole
+# workload run, which this power run gives.
+WORKLOAD_POWER_OUT ?= build/signoff/workload
+
+workload-power:
+	$(SIGNOFF) run signoff/latdec_workload.toml --only power -j $(NUM_THREADS) --out $(WORKLOAD_POWER_OUT)
+	$(PYTHON) scripts/block_power.py $(WORKLOAD_POWER_OUT)
 
 # CLOCK GATING TABLE
 # Load share and flop internal power of every RTL register in the workload run, from a

@@ -71,7 +71,7 @@
       "+test=stalls",
       "+test=starved",
       "+test=regs",
-      "+test=resets,port_resets",
+      "+test=resets,port_resets,reset_order",
       "+test=malformed",
       "+test=skewed",
       "+test=credit",

@@ -1054,35 +1054,35 @@ scheduler, ``reserved`` as three ``QN`` nets and an inverted bit 2 in ``lat_pack
 the sequencer, and ``busy`` only as ``busy_reg``'s ``QN`` beside the register port, 125 um
 from the sequencer.
 
-====================== ================= ========================================= ==============
-spare (cluster)        cell              function                                  new wire (um)
-====================== ================= ========================================= ==============
-``spare_41_nor21``     ``NOR2x1``        groups 0 and 1 idle                       3
-``spare_34_nor21``     ``NOR2x1``        groups 2 and 3 idle                       17 + 21
-``spare_41_and21``     ``AND2x2``        all groups idle                           1
-``spare_10_buf2``      ``BUFx4f``        ``busy`` (inverted) repeated at its source    12 + 126
-``spare_41_nand21``    ``NAND2x1``       ``busy`` or ``draining``                      33
-``spare_42_nand21``    ``NAND2x1``       ``reserved`` bit 0 or bit 1 (from ``QN``)     8
-``spare_42_or21``      ``OR2x2``         ``buffered``, with bit 2                  1 + 2
-``spare_42_buf2``      ``BUFx4f``        ``buffered`` towards the sequencer            64
-``spare_37_or21``      ``OR2x2``         ``decoding``                              1
-``spare_37_ao221``     ``AO22x1``        request edge or (``waiting`` and          7 + 9
+====================== ================= ========================================== ===============
+spare (cluster)        cell              function                                   new wire (um)
+====================== ================= ========================================== ===============
+``spare_41_nor21``     ``NOR2x1``        groups 0 and 1 idle                        3
+``spare_34_nor21``     ``NOR2x1``        groups 2 and 3 idle                        17 + 21
+``spare_41_and21``     ``AND2x2``        all groups idle                            1
+``spare_10_buf2``      ``BUFx4f``        ``busy`` (inverted) repeated at its source 12 + 126
+``spare_41_nand21``    ``NAND2x1``       ``busy`` or ``draining``                   33
+``spare_42_nand21``    ``NAND2x1``       ``reserved`` bit 0 or bit 1 (from ``QN``)  8
+``spare_42_or21``      ``OR2x2``         ``buffered``, with bit 2                   1 + 2
+``spare_42_buf2``      ``BUFx4f``        ``buffered`` towards the sequencer         64
+``spare_37_or21``      ``OR2x2``         ``decoding``                               1
+``spare_37_ao221``     ``AO22x1``        request edge or (``waiting`` and           7 + 9
                                          ``decoding``)
-``spare_37_nand21``    ``NAND2x1``       synchronous clear with ``rst_n``          22
+``spare_37_nand21``    ``NAND2x1``       synchronous clear with ``rst_n``           22
                                          (``net8350``)
-``spare_37_sdfh1``     ``SDFHx1``        ``waiting``, stored inverted              1
-``spare_37_inv1``      ``INVx2``         ``decoding`` inverted                     1
-``spare_37_and21``     ``AND2x2``        start: ``waiting`` and not ``decoding``   35 (four gates)
-``spare_37_ao211``     ``AO21x1``        ``done``'s clear (``net6895``) or the         7 + 9 + 6
+``spare_37_sdfh1``     ``SDFHx1``        ``waiting``, stored inverted               1
+``spare_37_inv1``      ``INVx2``         ``decoding`` inverted                      1
+``spare_37_and21``     ``AND2x2``        start: ``waiting`` and not ``decoding``    35 (four gates)
+``spare_37_ao211``     ``AO21x1``        ``done``'s clear (``net6895``) or the      7 + 9 + 6
                                          request edge
-``spare_37_buf2``      ``BUFx4f``        ``waiting`` towards ``ctx_fetch``             64
-``spare_39_or21``      ``OR2x2``         ``fetch_enable`` inverted, into           93 + 20
+``spare_37_buf2``      ``BUFx4f``        ``waiting`` towards ``ctx_fetch``          64
+``spare_39_or21``      ``OR2x2``         ``fetch_enable`` inverted, into            93 + 20
                                          ``_68996_``/B1
-``spare_6_inv1``       ``INVx2``         IDCODE bit 28, old next value inverted    9
-``spare_6_nor21``      ``NOR2x1``        IDCODE bit 28 cleared on capture          12 + 10
-``spare_6_or21``       ``OR2x2``         IDCODE bit 29 set on capture              12 + 10
+``spare_6_inv1``       ``INVx2``         IDCODE bit 28, old next value inverted     9
+``spare_6_nor21``      ``NOR2x1``        IDCODE bit 28 cleared on capture           12 + 10
+``spare_6_or21``       ``OR2x2``         IDCODE bit 29 set on capture               12 + 10
 ``spare_5_ao211``      ``AO21x1``        ``ID`` bit 0 cleared for address 0         14 + 19 + 13
-====================== ================= ========================================= ==============
+====================== ================= ========================================== ===============
 
 ``ID`` bit 1 needs no spare: the gate that sets it for a read of address 1 (``_69734_``)
 takes ``held_addr[1]`` inverted in place of its address-1 term, which sets it for
@@ -1144,7 +1144,9 @@ counters against the model in each run:
 run                    what it shows
 ====================== ================================================================
 ``test=workload``      eight tiles back to back with no stalls, ``tile_cycles`` and
-                       ``lanes``, table read-back
+                       ``lanes``, table read-back, and the power window of sustained
+                       decode (``sustained_from_ns`` to ``sustained_to_ns``, tiles 1 to 7,
+                       with no 64-cycle stretch in which no stream moves a beat)
 ``test=stalls``        random stalls on every stream, and two 9,000-cycle pauses of a
                        tile's features after beat 100 while the tile ahead decodes
 ``test=starved``       hyperprior and bitstream at a few percent of their rate, so that
@@ -1160,6 +1162,11 @@ run                    what it shows
                        between the clocks in each case. The row afterwards, the cleared
                        staging words and the first access after the reset are checked.
                        It runs at core periods of 1.176, 2.5, 5 and 10 ns.
+``test=reset_order``   a crossing access left waiting while ``rst_n`` holds the core, then
+                       ``reg_rst_n`` falling and ``rst_n`` rising within a ``clk`` cycle
+                       or two of each other, with ``ENABLE`` at 1 and 0, and both resets
+                       falling together with ``rst_n`` at its minimum. Nothing is taken:
+                       the counters, ``STATUS``, ``CTRL`` and the row read as before
 ``test=malformed``     truncated, long and bad-state segments and their counters
 ``test=skewed``        peaked and flat CDF rows
 ``test=credit``        a bitstream pause right after the next segment's states, while
@@ -1184,7 +1191,8 @@ DRC and LVS. The project's own scripts cover the rest: ``scripts/scan_shift.sh``
 shifts a pattern through every chain of the final netlist with the settings of
 the scan description, and checks its lengths, polarities and flop order,
 ``scripts/fourstate_reset.sh`` shows that no control output is unknown after reset
-(RTL and netlist, in Icarus), ``scripts/check_floorplan.tcl`` holds the layout to
+and that register reads after ``rst_n`` released at its minimum, long before
+``reg_rst_n``, return known values (RTL and netlist, in Icarus), ``scripts/check_floorplan.tcl`` holds the layout to
 the floorplan and scan targets, ``scripts/check_vt.tcl`` counts the threshold
 flavours, and ``scripts/check_clock.tcl`` measures the insertion delay at every
 corner. ``scripts/own_checks.sh`` runs them together.

@@ -82,8 +82,14 @@ TCL
 fi
 
 # SIMULATE
-iverilog -g2012 -o "$build/fourstate.vvp" -s fourstate_tb "${design[@]}" "${models[@]}" tb/fourstate_tb.sv \
-  > "$build/build.log" 2>&1 || { grep -v 'sorry: ifnone' "$build/build.log" | tail -20; exit 1; }
-vvp -n "$build/fourstate.vvp" "${plusargs[@]}" > "$build/run.log" 2>&1 || true
-grep -v '^\$finish\|^VCD' "$build/run.log" | tail -12
-grep -q '^FOURSTATE PASS' "$build/run.log"
+# One bench releases the resets together, the other rst_n first at its minimum length.
+failed=0
+for bench in fourstate_tb fourstate_order_tb; do
+  iverilog -g2012 -o "$build/$bench.vvp" -s "$bench" "${design[@]}" "${models[@]}" "tb/$bench.sv" \
+    > "$build/$bench.build.log" 2>&1 || { grep -v 'sorry: ifnone' "$build/$bench.build.log" | tail -20; exit 1; }
+  vvp -n "$build/$bench.vvp" "${plusargs[@]}" > "$build/$bench.log" 2>&1 || true
+  grep -q '^FOURSTATE ' "$build/$bench.log" || echo "FOURSTATE FAIL: no verdict" >> "$build/$bench.log"
+  grep -v '^\$finish\|^VCD' "$build/$bench.log" | tail -12 | sed -E "s/^FOURSTATE (PASS|FAIL)/FOURSTATE \1 [$bench]/"
+  grep -q '^FOURSTATE PASS' "$build/$bench.log" || failed=1
+done
+exit $failed

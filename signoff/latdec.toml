@@ -23,6 +23,13 @@ sdc = ["flow/sdc/latdec_capture.sdc", "flow/sdc/latdec_scan.sdc"]
 name = "bist"
 sdc = ["flow/sdc/latdec_bist.sdc", "flow/sdc/latdec_scan.sdc"]
 
+# POWER AND IR DROP
+# The specification's IR limit holds at 1.25 times the power of sustained decode, so power and
+# drop are taken over the workload's back-to-back tiles, which the bench prints as figures.
+[power]
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
 # MEMORIES
 [[macro]]
 name = "fakeram_256x128"

@@ -399,11 +399,42 @@ module latdec_tb;
   int word_errors = 0;
   int tile_word_errors [0:MAX_VIRTUAL_TILES-1];
   int lat_hold_at = -1;                // output word count at which lat_ready is held low
+  realtime tile_first_ns [0:MAX_VIRTUAL_TILES-1];
 
   initial
     for (int tile = 0; tile < MAX_VIRTUAL_TILES; tile++) begin
       tile_first_word[tile] = 0;
+      tile_first_ns[tile] = 0.0;
       tile_word_errors[tile] = 0;
+    end
+
+  // SUSTAINED WINDOW
+  // From the first word of window_first_tile to the first word of window_last_tile, every
+  // clk edge is counted, with those at which a beat moves on some stream port.
+  int window_first_tile = -1;
+  int window_last_tile = -1;
+  bit window_open = 1'b0;
+  longint window_cycles = 0;
+  longint window_moving = 0;
+  longint window_quiet = 0;
+  longint window_quiet_longest = 0;
+  longint window_beats [0:3] = '{0, 0, 0, 0};   // bs, hp, ft, lat
+
+  always @(posedge clk)
+    if (window_open && rst_n) begin
+      bit [3:0] moved;
+      moved = {lat_valid && lat_ready, ft_valid && ft_ready, hp_valid && hp_ready, bs_tvalid && bs_tready};
+      window_cycles++;
+      for (int port = 0; port < 4; port++)
+        window_beats[port] += moved[port];
+      if (moved != 4'b0) begin
+        window_moving++;
+        window_quiet = 0;
+      end else begin
+        window_quiet++;
+        if (window_quiet > window_quiet_longest)
+          window_quiet_longest = window_quiet;
+      end
     end
 
   // A word taken at an edge that samples rst_n low is discarded by the reset, and
@@ -425,8 +456,14 @@ module latdec_tb;
                          out_index / WORDS_PER_TILE, out_index % WORDS_PER_TILE, lat_data, lat_last, wanted, wanted_last));
         end
       end
-      if (out_index % WORDS_PER_TILE == 0 && out_index / WORDS_PER_TILE < MAX_VIRTUAL_TILES)
+      if (out_index % WORDS_PER_TILE == 0 && out_index / WORDS_PER_TILE < MAX_VIRTUAL_TILES) begin
         tile_first_word[out_index / WORDS_PER_TILE] = clk_count;
+        tile_first_ns[out_index / WORDS_PER_TILE] = $realtime / 1ns;
+        if (out_index / WORDS_PER_TILE == window_first_tile)
+          window_open = 1'b1;
+        if (out_index / WORDS_PER_TILE == window_last_tile)
+          window_open = 1'b0;
+      end
       out_index++;
     end
     lat_ready <= #(clk_drive * 1ns) !chance(lat_random, lat_stall) && !(lat_hold_at >= 0 && out_index >= lat_hold_at);
@@ -930,6 +967,10 @@ module latdec_tb;
   endtask
 
   // TEST: WORKLOAD
+  // Back-to-back tiles move a beat on some stream port every few clk cycles, so a longer
+  // quiet stretch inside the power window means that the decoder stalled there.
+  localparam int SUSTAINED_QUIET_MOST = 64;
+
   task automatic test_workload();
     int tiles;
     real mean_interval;
@@ -945,9 +986,25 @@ module latdec_tb;
     check_cdf_row(63, case_cdf[63]);
     reg_write(ADDR_CTRL, 32'h1);
     tiles = case_tiles < 8 ? 8 : case_tiles;
+    window_first_tile = 1;
+    window_last_tile = tiles - 1;
     decode_tiles(0, tiles, "workload");
     wait_idle("workload");
     reg_read(ADDR_TILE_CYCLES, tile_cycles);
+
+    // sustained decode, the power window
+    $display("FIGURE sustained_from_ns %0.3f", tile_first_ns[1]);
+    $display("FIGURE sustained_to_ns %0.3f", tile_first_ns[tiles - 1]);
+    note($sformatf("sustained window: %0d clk cycles, %0.1f%% of the %0d so far; beats moved in %0.1f%% of them (bs %0d, hp %0d, ft %0d, lat %0d), longest stretch without one %0d cycles",
+                   window_cycles, 100.0 * real'(window_cycles) / real'(clk_count), clk_count,
+                   100.0 * real'(window_moving) / real'(window_cycles), window_beats[0], window_beats[1], window_beats[2],
+                   window_beats[3], window_quiet_longest));
+    if (window_cycles != tile_first_word[tiles - 1] - tile_first_word[1])
+      fail($sformatf("sustained window counted %0d clk cycles, the tiles' first words are %0d apart", window_cycles,
+                     tile_first_word[tiles - 1] - tile_first_word[1]));
+    if (window_quiet_longest > SUSTAINED_QUIET_MOST)
+      fail($sformatf("no beat moved for %0d clk cycles inside the sustained window, at most %0d allowed",
+                     window_quiet_longest, SUSTAINED_QUIET_MOST));
 
     // steady state from the second tile on
     mean_interval = real'(tile_first_word[tiles - 1] - tile_first_word[1]) / real'(tiles - 2);
@@ -1674,6 +1731,160 @@ module latdec_tb;
           note($sformatf("%0d cases: %0d left the old row, %0d wrote the staged row, %0d lost an access", port_span[cdf] + 2,
                          port_kept, port_taken, port_lost));
         end
+  endtask
+
+  // TEST: RESET ORDER
+  // The register side keeps its request and CTRL.ENABLE until the fourth reg_clk edge of
+  // reg_rst_n, while a core released from a minimum rst_n samples the crossing after three
+  // clk edges. Each case leaves a crossing access waiting on a core held in rst_n, then drops
+  // reg_rst_n and raises rst_n close together, so the core wakes up while the register side
+  // still holds the abandoned access. Nothing may act on it.
+  task automatic order_expect_quiet(input string what, input bit cdf, input int row, input logic [255:0] old_row,
+                                    input logic [255:0] staged);
+    logic [255:0] seen;
+    string table_name;
+    table_name = "WT";
+    if (cdf)
+      table_name = "CDF";
+    reg_expect(ADDR_ERR_TABLE, 32'h0, {what, ": ERR_TABLE"});
+    reg_expect(ADDR_STATUS, 32'h0, {what, ": STATUS"});
+    reg_expect(ADDR_CTRL, 32'h0, {what, ": CTRL"});
+    for (logic [15:0] address = ADDR_TILES; address <= ADDR_TILE_CYCLES; address++)
+      if (address != ADDR_ERR_TABLE)
+        reg_expect(address, 32'h0, $sformatf("%s: counter 0x%04h", what, address));
+    read_row(cdf, row, seen);
+    if (seen !== old_row)
+      fail($sformatf("%s: %s[%0d] reads %s, expected the old row %s%s", what, table_name, row, row_text(cdf, seen),
+                     row_text(cdf, old_row), seen === staged ? " (the abandoned row write was carried out)" : ""));
+  endtask
+
+  // rise_after is the time from the fall of reg_rst_n to the rise of rst_n, negative when
+  // rst_n rises first.
+  task automatic order_case(input string what, input bit enable, input bit cdf, input int row, input bit write,
+                            input real rise_after);
+    int words;
+    bit acked;
+    real reg_lead;
+    real core_lead;
+    logic [255:0] old_row;
+    logic [255:0] staged;
+
+    words = cdf ? 8 : 4;
+    old_row = cdf ? case_cdf[row] : {128'h0, case_weights[row]};
+    staged = '0;
+    for (int word = 0; word < words; word++)
+      staged[32*word+:32] = ~old_row[32*word+:32];
+    note(what);
+    reg_write(ADDR_CTRL, {31'h0, enable});
+
+    // core held in reset
+    @(posedge clk);
+    #(0.3 * clk_period * 1ns);
+    rst_n = 1'b0;
+    clk_cycles(8);
+
+    // staged locally, the crossing access left waiting
+    if (write)
+      for (int word = 0; word < words - 1; word++)
+        reg_write(row_address(cdf, row, word), staged[32*word+:32]);
+    @(negedge reg_clk);
+    reg_present(write, row_address(cdf, row, write ? words - 1 : 1), write ? staged[32*(words-1)+:32] : 32'h0);
+    acked = 1'b0;
+    repeat (6) begin
+      @(posedge reg_clk);
+      acked |= reg_ack;
+    end
+    if (acked)
+      fail($sformatf("%s: access acknowledged while rst_n held the core", what));
+
+    // reg_rst_n falls, rst_n rises
+    reg_lead = rise_after < 0.0 ? -rise_after : 0.0;
+    core_lead = rise_after > 0.0 ? rise_after : 0.0;
+    @(negedge reg_clk);
+    fork
+      begin
+        #(reg_lead * 1ns);
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        #(reg_reset_minimum() * 1ns);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        #(core_lead * 1ns);
+        step_off_edges(1'b0, 1'b1);
+        rst_n = 1'b1;
+      end
+    join
+
+    order_expect_quiet(what, cdf, row, old_row, staged);
+  endtask
+
+  // At power-on both resets fall together. Here a row write is in flight when they fall, and
+  // rst_n is held for its minimum only, so the core is out of reset well before reg_rst_n has
+  // cleared the register side.
+  task automatic order_together(input string what, input int row);
+    logic [255:0] old_row;
+    logic [255:0] staged;
+    bit acked;
+
+    old_row = {128'h0, case_weights[row]};
+    staged = {128'h0, ~case_weights[row]};
+    note(what);
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int word = 0; word < 3; word++)
+      reg_write(row_address(1'b0, row, word), staged[32*word+:32]);
+
+    // request raised at the third edge, after the resets fall
+    @(negedge reg_clk);
+    reg_present(1'b1, row_address(1'b0, row, 3), staged[127:96]);
+    acked = 1'b0;
+    repeat (2) begin
+      @(posedge reg_clk);
+      acked |= reg_ack;
+    end
+    if (acked)
+      fail($sformatf("%s: row write acknowledged within two cycles", what));
+    @(negedge reg_clk);
+    step_off_edges(1'b1, 1'b1);
+    fork
+      begin
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        #(reg_reset_minimum() * 1ns);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        rst_n = 1'b0;
+        #(8.0 * clk_period * 1ns);
+        step_off_edges(1'b0, 1'b1);
+        rst_n = 1'b1;
+      end
+    join
+
+    order_expect_quiet(what, 1'b0, row, old_row, staged);
+  endtask
+
+  task automatic test_reset_order();
+    bring_up("random");
+    note($sformatf("reset order at clk %0.3f ns, reg_clk %0.3f ns", clk_period, reg_period));
+    load_tables();
+
+    order_case("WT row write waiting, ENABLE 1, rst_n rises 0.3 clk cycles after reg_rst_n falls", 1'b1, 1'b0, 52, 1'b1,
+               0.3 * clk_period);
+    order_case("WT row write waiting, ENABLE 1, rst_n rises as reg_rst_n falls", 1'b1, 1'b0, 97, 1'b1, 0.0);
+    order_case("WT row write waiting, ENABLE 1, rst_n rises 0.8 clk cycles before reg_rst_n falls", 1'b1, 1'b0, 140, 1'b1,
+               -0.8 * clk_period);
+    order_case("WT row write waiting, ENABLE 1, rst_n rises two reg_clk cycles after reg_rst_n falls", 1'b1, 1'b0, 203,
+               1'b1, 2.0 * reg_period);
+    order_case("WT row write waiting, ENABLE 0, rst_n rises 0.3 clk cycles after reg_rst_n falls", 1'b0, 1'b0, 11, 1'b1,
+               0.3 * clk_period);
+    order_case("CDF row write waiting, ENABLE 0, rst_n rises 0.8 clk cycles before reg_rst_n falls", 1'b0, 1'b1, 21, 1'b1,
+               -0.8 * clk_period);
+    order_case("WT read waiting, ENABLE 1, rst_n rises 0.3 clk cycles after reg_rst_n falls", 1'b1, 1'b0, 66, 1'b0,
+               0.3 * clk_period);
+    order_together("WT row write in flight, ENABLE 1, both resets fall together, rst_n at its minimum", 181);
   endtask
 
   // TEST: MALFORMED SEGMENTS
@@ -2431,6 +2642,7 @@ module latdec_tb;
       "regs": test_regs();
       "resets": test_resets();
       "port_resets": test_port_resets();
+      "reset_order": test_reset_order();
       "malformed": test_malformed("malformed");
       "skewed": test_malformed("skewed");
       "credit": test_credit();
