@@ -5,8 +5,8 @@ Latent entropy decoder: integration notes
 inside and no hierarchy to be timed apart. The chip sees the ports of the
 interface notes (*Latent entropy decoder: interface*), three asynchronous clocks,
 one reset for each clock, a JTAG TAP that starts the memory self-test, and the
-scan chains. The figures here are from run r19 in the run table, the build of
-release 1.2 that the hand-off views come from, unless a figure names another
+scan chains. The figures here are from run r23 in the run table, the build of
+release 1.4 that the hand-off views come from, unless a figure names another
 source.
 
 Hand-off views
@@ -50,14 +50,14 @@ at their flops and sit at the leaves of ``clk``'s tree, and every memory clock p
 hangs on the tree through a buffer of its own (see the plan, *Clocking*), so the
 insertion delay of ``clk`` below counts flops, memories and gates. These are the
 largest insertion delays from the clock port to any clock pin in ``func``,
-measured on r19 by ``scripts/check_clock.tcl``:
+measured on r23 by ``scripts/check_clock.tcl``:
 
 =========== ======== ======== ========
 clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     273.1    224.5    201.5
-``reg_clk`` 165.0    124.9    105.8
-``tck``     81.4     61.5     50.7
+``clk``     256.4    206.1    181.3
+``reg_clk`` 164.4    127.4    109.1
+``tck``     78.4     59.4     49.1
 =========== ======== ======== ========
 
 In ``shift`` the same tree is used and the check gives at most these figures. The
@@ -93,17 +93,17 @@ ports                            clock       budget
 
 In ``shift`` every port gets half a period of its clock. The clock periods are
 those of the plan (*Clocks and resets*, *Modes*). Every budget was met in every
-mode and corner of r19, with setup at least +15.3 ps and hold at least +14.1 ps.
+mode and corner of r23, with setup at least +0.7 ps and hold at least +14.2 ps.
 
-The means of the registers' clock arrivals in ``func``, as sign-off reported them
-for r19, are:
+The clock arrivals at the reference registers in ``func`` (the registers nearest
+each clock's mean), as sign-off reported them for r23, are:
 
 =========== ======== ======== ========
 clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     204.4    161.5    139.8
-``reg_clk`` 139.0    106.5    89.5
-``tck``     62.1     47.4     39.5
+``clk``     207.6    163.6    141.2
+``reg_clk`` 142.9    109.6    92.5
+``tck``     58.3     44.7     37.1
 =========== ======== ======== ========
 
 The Liberty models carry the block's own clock insertion, so a top-level timing run
@@ -134,23 +134,25 @@ clock slower than ``reg_clk`` lengthens it.
 Power and supply
 ----------------
 
-At the workload of ``test=workload`` (eight tiles back to back, ``func``, TT) the
-block draws 43.7 mW in r19, with the memories at the specification's figures of
-3 mW for a 256x128 or 64x256 and 1.5 mW for a 128x64. The logic's part comes from
-sign-off's per-instance power report. Sign-off's own figure (``power_mw``) for the
-same run is 72.9 mW, because it adds each memory's specification figure to the
-power of the memory's Liberty view, and the kit's placeholder views already give
-29.1 mW for the twelve memories. Both figures are estimates, because the memories
-have typical views only.
+Over the workload of ``test=workload`` (``func``, TT) the block draws 43.7 mW in
+r23, with the memories at the specification's figures of 3 mW for a 256x128 or
+64x256 and 1.5 mW for a 128x64, and 47.8 mW in sustained decode, the run's eight
+tiles back to back. The logic's part comes from sign-off's per-instance power
+report. Sign-off's own figure (``power_mw``) adds each memory's specification
+figure to the power of the memory's Liberty view, and the kit's placeholder views
+already give about 29 mW for the twelve memories. Both figures are estimates,
+because the memories have typical views only.
 
-=============================== ============= =======================
-r19, workload, TT               specification sign-off ``power_mw``
-=============================== ============= =======================
-logic                           13.7 mW       13.7 mW
-memories, Liberty views         not counted   29.1 mW
-memories, 3 or 1.5 mW each      30.0 mW       30.0 mW
-block                           43.7 mW       72.9 mW
-=============================== ============= =======================
+=============================== ============= ============= =================
+r23, TT                         workload,     sustained     sustained,
+                                specification decode,       sign-off
+                                              specification ``power_mw``
+=============================== ============= ============= =================
+logic                           13.7 mW       17.8 mW       17.8 mW
+memories, Liberty views         not counted   not counted   29.2 mW
+memories, 3 or 1.5 mW each      30.0 mW       30.0 mW       30.0 mW
+block                           43.7 mW       47.8 mW       77.1 mW
+=============================== ============= ============= =================
 
 ``make block-power`` derives these parts from a sign-off run and fails when they
 do not add up to sign-off's figures.
@@ -172,13 +174,11 @@ the LEF are the M9 straps of VDD and VSS. The array is placed as follows:
 bumps elsewhere over the block the IR check must be run again with the chip's own
 sources.
 
-The static drop in r19 is 1.38% on VDD (9.6 mV), with ideal supplies at the feed
-points and sign-off's 72.9 mW of load, against 2.4%. That load is larger than the
-43.7 mW of
-the specification's figures, but the extra part sits at the memories. The workload
-run spends about 39% of its cycles between tiles, so the logic draws about 1.6 times
-its run average while it decodes, and the drop in the logic's rows at 1.25 times
-sustained decode has not been run. It rests on the same memory estimates. The drop of the package
+The static drop in r23 is 1.33% on VDD (9.3 mV), with ideal supplies at the feed
+points and sign-off's 77.1 mW of load in sustained decode, against 2.4%, which is
+the specification's 3% at 1.25 times that power. That load is larger than the
+47.8 mW of the specification's figures, but the extra part sits at the memories.
+It rests on the same memory estimates. The drop of the package
 and of the chip's grid up to the bumps adds to the block's own, so the chip's IR
 budget must leave the block its share.
 
@@ -210,8 +210,7 @@ from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths, the lockup
 latches and the inverting scan flops are described in the plan, *Test*, and the
 chain description of each build gives every chain's order and polarity. The flow
 ends every chain on a ``clk`` flop, and a chain that holds ``reg_clk`` flops shifts
-them first. In r19 every chain ends on a ``clk`` flop, some of them on a spare
-flop. The order
+them first. In r23 every chain ends on a ``clk`` flop. The order
 follows the placement, so the lengths, and with them the polarity, can change from
 one build to the next.
 
@@ -238,53 +237,49 @@ spares and the pins that the change rewires may be touched, and the stage adds,
 moves and removes no cell, keeps fill and decap, and routes only the touched nets.
 Sign-off's ``frozen`` check, with ``base_layers``, pins, pin order and outline
 kept, is configured in ``signoff/latdec_eco.toml`` for a dry run, and in
-``signoff/latdec.toml`` against the rebuilt release 1.2 block for release 1.3. Where the router finds no
+``signoff/latdec.toml`` against the rebuilt release 1.2 block at commit ``093ff44`` for release 1.3. Where the router finds no
 access point for a pin of an untouched net (``DRT-1231``), that pin is
 disconnected and connected again in the edit file, so that its net is rerouted
 with the change. A change that uses spares must still pass the whole sign-off with
 its own configuration.
 
-Release 1.3: what the chip receives anew
+Release 1.4: what the chip receives anew
 ----------------------------------------
 
-Release 1.3 is release 1.2's block with a change in metal alone. Every cell, its
-place and orientation, fill, decap and taps are release 1.2's, and only wires and
-vias on the signal layers change, on the nets that ``eco/deferred_bist_revision.txt``
-touches. The pins (layer, shape, place, order) and the outline are unchanged,
-so the top level takes the block without a change of its floorplan or its grid.
-The LEF differs from release 1.2's only in its obstruction shapes on the lower
-metals, which follow the rerouted wires (run r21).
+Release 1.4 is a new layout, built from the RTL like releases 1.0 to 1.2, so every
+cell may have moved. The pins (layer, shape, place, order) and the outline are
+release 1.1's, as the pin check shows, so the top level takes the block without a
+change of its floorplan or its grid, but every view is new (run r23): the GDS, the
+netlist, the LEF, the SPEF of each corner, the timing models, the mode SDC files and
+the scan description.
 
-* New views: the GDS, the netlist, the LEF, the SPEF of each corner, the timing
-  models and the mode SDC files as written from the new block (run r21). The scan description is unchanged: the used spare
-  flop stays on its chain in its place.
-* ``ID`` reads 0x4C440002 and the TAP's IDCODE captures 0x21ADC001 (version 2, part
-  and manufacturer unchanged).
-* A memory self-test requested through the TAP while the decoder is decoding now
-  waits until the tile in progress has finished and every one of its latents has
-  left on the latent port, and no new tile starts meanwhile (interface, *Deferred
-  start*). ``MBIST_STATUS.DONE`` falls at the request. With the decoder idle, as on
-  the tester, a run starts one ``clk`` cycle later than in release 1.2 and takes
-  the same number of cycles. Software that starts a run while decoding should clear
-  ``CTRL.ENABLE`` first, and must reload the tables and pulse ``rst_n`` after it.
-* The change uses 20 spare gates and one spare flop in eight clusters. The unused
-  spares keep the reach of the inverter, ``NAND2``, ``NOR2``, complex gate and scan
-  flop. ``make check-spares`` lists the used ones.
+* After power-up, or any time that ``reg_rst_n`` is low, the core takes no register
+  access and holds ``dec_enable`` at 0 until the register side has been reset, in
+  either order of the resets and at their minimum lengths (plan, *Clocks and
+  resets*). Release 1.3 could carry out an access that nobody made, and count it in
+  ``ERR_TABLE``, in about one power-up in 4,000.
+* Every path from ``clk`` to ``tck`` (the self-test status) is bounded at one
+  ``clk`` period, inside the two cycles by which ``DONE`` follows ``FAIL``. The mode
+  SDC files carry the new bound and the one from the ``reg_rst_n`` port into
+  ``clk``.
+* ``ID`` and IDCODE read as in release 1.3 (0x4C440002, 0x21ADC001).
+* The self-test's deferred start of release 1.3 is now in the RTL and the netlist,
+  and no spare is used. Every spare of the layout is free.
 
 Known weak points
 -----------------
 
-* The margins are +15.3 ps of setup at SS and +14.1 ps of hold at FF in r19. The
+* The margins are +0.7 ps of setup at SS and +14.2 ps of hold at FF in r23. The
   ECO routes the whole block again in each round, and its last extraction is the
   one sign-off reads.
 * Clock gates with ``scan_en`` as their test enable hold 7,591 of the 9,155
-  functional flops; the 128 spare flops are ungated.
+  functional flops (r19); the 128 spare flops are ungated.
   Capture patterns must model the gates, since a gated register captures only where
   its enable is set.
 * The memories have typical views only, so every path through a memory, the power
   and the IR drop are estimates. No SS or FF view of the memories exists to check
   them against.
-* The GDS holds the memories as empty cells. Sign-off in r19 checked DRC and LVS
+* The GDS holds the memories as empty cells. Sign-off in r23 checked DRC and LVS
   with the memories taken as their LEF pins, and the kit has no LVS deck, so the
   metal was traced to the cells' pins and no device was extracted. The DRC deck
   ran on 85 of the die's 425 windows.

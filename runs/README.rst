@@ -19,7 +19,10 @@ flow's own after its ECO's first round, before the second round crashed. r19 was
 built from a fresh clone into an empty build folder. r20 is the series of
 metal-only trials on r19's own block, with the figures of the scratch sign-off run
 on the last trial (v4, the edits of ``08af151``), and r21 is the release run of 1.3,
-from a fresh clone into an empty build folder.
+from a fresh clone into an empty build folder. r22 is a trial from a fresh clone that
+the tree check stopped at global route (its figures are the flow's there), and r23
+the release run of 1.4, from a fresh clone into an empty build folder, whose layout
+stages ran on ``966418d`` and whose sign-off ran on ``1257b23``.
 
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
 run  commit  LANES stage reached    WNS ns TNS ns hold ns overflow DRC area um2 cells  record
@@ -46,6 +49,8 @@ r18  4766d1c 3     ECO, stopped     -0.005 -0.005 +0.010  0        0   n/a      
 r19  e7c4dc9 3     release PASS     +0.015 0.000  +0.014  0        0   8606     59,920 r18
 r20  08af151 3     metal ECO, trial +0.015 0.000  +0.014  n/a      0   8606     59,920 r20
 r21  093ff44 3     release PASS     +0.015 0.000  +0.014  0        0   8606     59,920 r20
+r22  bf7e01f 3     grt, stopped     0.000  0.000  +0.005  0        n/a n/a      n/a    r22
+r23  1257b23 3     release PASS     +0.001 0.000  +0.014  0        0   8572     59,671 r22
 ==== ======= ===== ================ ====== ====== ======= ======== === ======== ====== ======
 
 Power is not in the table. At the workload of r10, sign-off's ``power_mw`` is
@@ -63,3 +68,6 @@ draws 43.3 mW (13.3 mW of logic, of which 5.3 mW is the clock network).
 In r19, with 64 spare clusters and 4,402.5 um2 of decap, ``power_mw`` is 72.9 mW and
 the block draws 43.7 mW (13.7 mW of logic, of which 5.5 mW is the clock network and
 0.14 mW the spares). The decap's leakage is in neither figure.
+
+In r23 sign-off takes power over sustained decode, the workload's back-to-back tiles:
+``power_mw`` is 77.08 mW, 17.84 mW of it logic, and the IR drop 1.33% on VDD.
