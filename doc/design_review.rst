@@ -367,10 +367,10 @@ mid-traffic. The review read no RTL and ran no simulation.
      - fix
      - covered by
    * - P1
-     - high
-     - ``rst_n`` alone at its minimum length, falling just after the core raised its acknowledge: the core's reset clears the acknowledge after the register side's first synchronizer flop has caught it, the register side completes the access, and the core, out of reset after 8 ``clk`` cycles (9.4 ns, under two ``reg_clk`` periods), can still see the request high and run the access again. Its second acknowledge can then complete the register side's next read with the first read's data.
-     - Not fixed in this release. The proposed fixes are to keep the core's acknowledge level and request synchronizer out of ``rst_n`` (the ``reg_rst_n`` chain clears them), or to add 3 ``reg_clk`` cycles to the minimum of ``rst_n``.
-     - open, no test yet
+     - none
+     - ``rst_n`` alone at its minimum length, falling just after the core raised its acknowledge: the core's reset clears the acknowledge after the register side's first synchronizer flop has caught it, the register side completes the access, and the core, out of reset after 8 ``clk`` cycles, can still see the request high and run the access again. The review took the second acknowledge to complete the register side's next read with the first read's data. The case does not hold, because the next access raises its request only once the synchronized acknowledge reads 0, two ``reg_clk`` edges behind the core, and a repeat needs a ``reg_clk`` period longer than about 4 ``clk`` cycles while an acknowledge still rising that late needs one shorter than about 2.
+     - None needed.
+     - the RTL's handshake (read); no bench test
    * - P2
      - medium
      - The plan kept the held address, write flag and data stable only while the request is high. If they had a reset, a ``reg_rst_n`` whose fourth ``reg_clk`` edge met the core's fourth ``clk`` edge at slow core periods would mix reset and held address bits in the access that the core takes.

@@ -383,8 +383,9 @@ those edges at any core period. The held address, write flag and data have no
 reset and change only when the register side takes a new access. ``rst_n`` clears
 only the core side, and the handshake recovers by itself: a request that the core
 side was handling when it reset is carried out again afterwards. Every core access
-is idempotent, but the second acknowledge of such an access can meet the register
-side's next access (*Design review*, *Power-up and reset review*, P1).
+is idempotent, and the register side raises its next request only once it has seen
+the acknowledge low, so the second acknowledge of such an access ends before that
+request and completes no other access.
 
 Modes
 -----

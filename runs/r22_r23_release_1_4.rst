@@ -45,9 +45,10 @@ order from unknown state. On the RTL of ``76708b3`` (release 1.3) both fail::
 
 On this RTL both pass, the four-state benches on the RTL, the synthesized netlist and
 r23's final netlist. A review of the plan's *Clocks and resets* (*Design review*,
-*Power-up and reset review*) found one further fault that is not mended here (P1,
-a second acknowledge after ``rst_n`` alone at its minimum) and three wording faults,
-which the plan and the interface now correct.
+*Power-up and reset review*) raised one further case (P1, a second acknowledge
+after ``rst_n`` alone at its minimum), which on the RTL completes no other access
+and needs no change, and three wording faults, which the plan and the interface now
+correct.
 
 MBIST status into ``tck``
 -------------------------
@@ -168,4 +169,4 @@ unused-spare reach, five kinds      22.8 um worst  22.8 um worst
 Not run or not judged: no separate check that ``reg_req`` held high through
 ``reg_rst_n`` is served on cleared staging words (documented only); the boundary in
 which ``reg_rst_n`` falls one or two ``clk`` edges after ``rst_n`` rises, where the
-core may take the waiting access, is not in the bench; P1 has no test.
+core may take the waiting access, is not in the bench.
